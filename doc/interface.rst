@@ -1,0 +1,191 @@
+=====================================
+Irenax-P0F interface
+=====================================
+
+This document gives what is seen at the ports and registers of ``p0f_top`` and
+``p0f_tile``, fully enough to verify the block from. Formats are those of the
+Irenax-P0F specification, section 3.
+
+1 Top ports
+===========
+
+1.1 Port list
+-------------
+
+The top's ports are listed in the following table. Every port is synchronous
+to the clock named. The budget is the external delay against the mean clock
+arrival at the registers.
+
+=========================  ====  =========  =======  ==========================
+Port                       Dir   Clock      Budget   Function
+=========================  ====  =========  =======  ==========================
+clk                        in    (clock)    470 ps   compute clock, 941 ps
+rst_n                      in    clk        470 ps   compute reset, active low
+axi_clk                    in    (clock)    470 ps   clk divided by two
+axi_rst_n                  in    axi_clk    940 ps   AXI4-Lite reset, active low
+strip_x_valid              in    clk        470 ps   plane X beat valid
+strip_x_ready              out   clk        470 ps   plane X beat accepted
+strip_x_last               in    clk        470 ps   plane X beat 15
+strip_x_data[159:0]        in    clk        470 ps   16 amplitudes of 10 bits
+strip_y_*                  .     clk        470 ps   plane Y, as plane X
+clus_valid                 in    clk        425 ps   cluster word valid
+clus_ready                 out   clk        425 ps   cluster word accepted
+clus_data[63:0]            in    clk        425 ps   cluster word
+trig_valid                 out   clk        375 ps   trigger word valid
+trig_word[127:0]           out   clk        375 ps   trigger word
+axi_aw*, axi_w*, axi_b*    .     axi_clk    940 ps   AXI4-Lite write channels
+axi_ar*, axi_r*            .     axi_clk    940 ps   AXI4-Lite read channels
+scan_en                    in    clk        470 ps   0 in func, 1 in shift
+scan_in[73:0]              in    clk        470 ps   scan chain inputs
+scan_out[73:0]             out   clk        470 ps   scan chain outputs
+=========================  ====  =========  =======  ==========================
+
+In shift mode every port has a budget of 5 ns. ``axi_wstrb`` must be 4'hF for
+every write, and ``axi_awprot`` and ``axi_arprot`` are not provided.
+
+1.2 Streams
+-----------
+
+The strip and cluster inputs follow valid/ready rules: a word moves in a cycle
+in which both valid and ready are 1, valid may not wait for ready, and data and
+``last`` must hold while valid is 1 and ready is 0. Ready is registered, so it
+may be 1 in a cycle in which the block could not use a new word, and the skid
+buffer then holds it. ``trig_valid`` has no backpressure: a trigger word is on
+``trig_word`` for exactly the one cycle in which ``trig_valid`` is 1, and
+``trig_word`` is all zeros in every other cycle.
+
+Scan chain k of the top is ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 63
+run through the tiles (tile t holds chains 8t to 8t+7), chains 64 to 72 through
+the top's own ``clk`` registers and chain 73 through its ``axi_clk``
+registers. Each chain inverts at every flop.
+
+2 Register map
+==============
+
+2.1 Registers
+-------------
+
+The registers are 32 bits wide at word-aligned byte addresses, as listed in the
+following table. Bits not named read as 0 and are ignored on writes.
+
+=======  ===============  =====  ===========  ===================================
+Offset   Name             Kind   Reset        Bits
+=======  ===============  =====  ===========  ===================================
+0x000    CONTROL          RW     0x00000000   [0] run
+0x004    STATUS           RO/W1C 0x00000000   [0] drained (RO), [1] mismatch,
+                                              [2] framing X, [3] framing Y,
+                                              [4] overflow, [5] nopeak (W1C)
+0x008    THRESHOLD        CFG    0x00000000   [9:0] plane X, [25:16] plane Y
+0x00C    WINDOW           CFG    0x00000000   [3:0] plane X, [19:16] plane Y
+0x010    MASS_REF         CFG    0x00000000   [15:0] reference mass
+0x020    EVENT_COUNT      RO     0x00000000   [15:0] trigger words sent
+0x024    FRAMING_COUNT    RO     0x00000000   [15:0] plane X, [31:16] plane Y
+0x028    MISMATCH_COUNT   RO     0x00000000   [15:0] mismatched cluster words
+0x02C    OVERFLOW_COUNT   RO     0x00000000   [15:0] clusters dropped, overflow
+0x030    NOPEAK_COUNT     RO     0x00000000   [15:0] clusters dropped, no peak
+=======  ===============  =====  ===========  ===================================
+
+Kinds: RW can be written at any time. CFG can be written only while
+``STATUS.drained`` is 1. W1C bits are cleared by writing 1. RO cannot be
+written. Counters wrap at 65,536 and are cleared only by ``rst_n``. The sticky
+STATUS bits are set by the events named in the specification, sections 4.2,
+5.3 and 5.4. ``STATUS.drained`` is the condition of the specification,
+section 9, registered.
+
+2.2 SRAM windows
+----------------
+
+The calibration SRAMs are mapped as windows of 256 words, as listed in the
+following table. Word k of a window is SRAM address k.
+
+==================  ===========  ============================================
+Offsets             SRAM         Contents
+==================  ===========  ============================================
+0x1000 to 0x13FC    u_geom_x     strip positions of plane X
+0x1400 to 0x17FC    u_geom_y     strip positions of plane Y
+0x1800 to 0x1BFC    u_gain_lo    pedestal and gain of channels 0 to 255
+0x1C00 to 0x1FFC    u_gain_hi    pedestal and gain of channels 256 to 511
+==================  ===========  ============================================
+
+A window can be read and written only while ``STATUS.drained`` is 1. The SRAM
+contents are not changed by either reset.
+
+2.3 Responses
+-------------
+
+Every access completes with OKAY (2'b00) or SLVERR (2'b10). An access that
+completes with SLVERR changes nothing, and a read that completes with SLVERR
+returns 0. The cases that give SLVERR are listed in the following table.
+
+==============================================================  =============
+Case                                                            Response
+==============================================================  =============
+address with bits [1:0] not 0, or not in the map                SLVERR
+write to an RO register                                         SLVERR
+write with ``axi_wstrb`` other than 4'hF                        SLVERR
+write to a CFG register while ``STATUS.drained`` is 0           SLVERR
+read or write of an SRAM window while ``STATUS.drained`` is 0   SLVERR
+any access while the compute domain is in reset                 SLVERR
+==============================================================  =============
+
+3 Where requests meet
+=====================
+
+The outcome wherever two requests can meet on one address or resource is given
+in the following table.
+
+================================================  =============================
+Case                                              Outcome
+================================================  =============================
+AXI4-Lite read and write wait together            the write is served first,
+                                                  and the read returns the new
+                                                  value
+AXI4-Lite write address and data in different     the write waits for both,
+cycles                                            in either order
+run cleared in mid-event                          every input finishes the
+                                                  highest event started by any
+                                                  input (specification,
+                                                  section 9), then drains
+run cleared at an event boundary with a beat in   the beat stays in the skid
+a skid buffer                                     buffer, the datapath drains,
+                                                  and the beat is the first of
+                                                  the next event after run is
+                                                  set
+CFG write or SRAM access while running or not     SLVERR, nothing changes
+drained
+run set while a CFG write is in flight            accesses are served in order,
+                                                  so the CFG write completes
+                                                  first
+event buffer read by the broadcaster and write    the broadcaster reads, and
+by the matcher in one cycle                       the matcher waits a cycle
+cluster arriving while the buffer drains          ``clus_ready`` is low until
+                                                  the drain stops
+STATUS W1C write in the cycle a sticky event      the bit stays set
+occurs
+counter increment and rst_n together              rst_n wins
+================================================  =============================
+
+4 Tile ports
+============
+
+The tile's ports are listed in the following table. Every input and output is
+registered at the tile's edge. The budget is 500 ps against ``clk`` for every
+signal port, with minimum delays of 0, and 5 ns in shift mode.
+
+=====================  ====  ================================================
+Port                   Dir   Function
+=====================  ====  ================================================
+clk                    in    compute clock
+rst_n                  in    compute reset, active low, from the top's tree
+tile_id[2:0]           in    tile number t, tied at the top
+bc_valid               in    broadcast slot valid
+bc_last                in    last slot of the event
+bc_present             in    slot holds a photon record
+bc_photon[47:0]        in    photon record
+cfg_mass_ref[15:0]     in    reference mass, static while events flow
+list_valid             out   list of one event, one cycle
+list_data[171:0]       out   four entries of 43 bits
+scan_en                in    scan shift enable
+scan_in[7:0]           in    scan chain inputs
+scan_out[7:0]          out   scan chain outputs
+=====================  ====  ================================================

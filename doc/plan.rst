@@ -1,0 +1,494 @@
+=====================================
+Irenax-P0F specification
+=====================================
+
+1 Design
+========
+
+Irenax-P0F is the two-photon neutral-pion finder of one detector quadrant of
+the photon trigger processor. For each event it finds the peaks of two
+preshower strip planes, matches them with the calorimeter clusters into photon
+records, evaluates the invariant mass of every photon pair and reports the four
+pairs whose mass lies nearest a programmed reference in a 128-bit trigger word.
+
+The block is built in ASAP7 for a compute clock of 1.0625 GHz (941 ps) and has
+two levels. The tile ``p0f_tile`` is hardened once and placed eight times. The
+top ``p0f_top`` holds the front end, the seven SRAMs, the broadcast, the merge,
+the AXI4-Lite slave and the eight tiles.
+
+The data flow is shown in the following table.
+
+=====  ======================  ==============================================
+Step   Unit                    Result
+=====  ======================  ==============================================
+1      strip inputs x and y    16 beats of 16 strips per plane and event
+2      peak finders x and y    one 256-bit peak map per plane and event
+3      cluster buffer          clusters held until their peak maps exist
+4      matcher                 one photon record per matched cluster
+5      event buffers a and b   records of even and odd events
+6      broadcaster             ``NUM_PHOTONS`` record slots to every tile
+7      tiles 0 to 7            best-four list of each tile's share of pairs
+8      merge                   one trigger word per event
+=====  ======================  ==============================================
+
+The photon count per event is ``NUM_PHOTONS`` (package ``p0f_pkg``), planned
+at 16 with an accepted range of 12 to 16. The event interval is
+max(16, N, ceil(N(N-1)/16)) cycles, because each plane takes 16 beats per
+event and each tile evaluates ceil(N(N-1)/16) pair slots. At N = 16 the
+interval is 16 cycles (66.4 million events per second), and each of the eight
+tiles evaluates 15 of the 120 pairs.
+
+2 Clocks, resets and modes
+==========================
+
+2.1 Clocks
+----------
+
+The block has two clocks, listed in the following table.
+
+=========  ==========  =========  ===========================================
+Clock      Port        Period     Registers
+=========  ==========  =========  ===========================================
+clk        clk         941 ps     everything but the AXI4-Lite engine
+axi_clk    axi_clk     1,882 ps   AXI4-Lite protocol engine
+=========  ==========  =========  ===========================================
+
+``axi_clk`` is ``clk`` divided by two outside the block, and each of its rising
+edges coincides with a rising edge of ``clk``. The two clocks are timed together
+as one synchronous pair, so no synchroniser stands between them. Every port of
+the AXI4-Lite interface is timed against ``axi_clk``.
+
+2.2 Resets
+----------
+
+Each clock domain has its own synchronous, active-low reset, delivered already
+synchronised. The effects of each reset asserted alone are given in the
+following table.
+
+===========  ========  ========================================================
+Reset        Domain    Effect when asserted alone
+===========  ========  ========================================================
+rst_n        clk       Clears the datapath control, event state, configuration
+                       and status registers and the counters. SRAM contents are
+                       kept. ``strip_x_ready``, ``strip_y_ready``,
+                       ``clus_ready`` and ``trig_valid`` are low from the first
+                       cycle after rst_n is sampled low. AXI4-Lite accesses to
+                       compute-domain targets complete with SLVERR.
+axi_rst_n    axi_clk   Returns the AXI4-Lite engine to idle. ``axi_awready``,
+                       ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and
+                       ``axi_rvalid`` are low from the first ``axi_clk`` cycle
+                       after axi_rst_n is sampled low. A transfer already
+                       handed to the compute domain completes there or is
+                       dropped whole, and its late acknowledge is never taken
+                       for a later transfer. Configuration and datapath are
+                       unchanged.
+===========  ========  ========================================================
+
+``rst_n`` is registered on entry and distributed by a registered tree of three
+stages in the top (entry, band, unit). Each tile registers its ``rst_n`` port on
+entry and adds one more stage, so the deepest tile register is reset five cycles
+after the port. The registers that drive a ready or valid output take their
+reset from the entry stage, so they fall in the first cycle after reset is
+sampled, and they leave reset only after the last stage behind them has
+released, so that no port accepts a transfer while logic behind it is still in
+reset. ``axi_rst_n`` is registered on entry and distributed by one more stage.
+
+The minimum reset lengths are derived as follows.
+
+* ``rst_n`` must be held low for at least 16 ``clk`` cycles. The tree passes a
+  pulse of one cycle to every register, but an AXI4-Lite request handed to the
+  compute domain just before the reset may be in its compute-side handler for
+  up to 6 ``clk`` cycles, and the engine must see the compute domain in reset
+  for at least one ``axi_clk`` cycle after that. Five tree stages, six handler
+  cycles and two cycles of the ``axi_clk`` phase give 13 cycles, rounded up to
+  16 cycles, which is one event interval.
+* ``axi_rst_n`` must be held low for at least 8 ``axi_clk`` cycles. The engine
+  copies the compute side's acknowledge tag while it is in reset, and a request
+  handed over before the reset completes within 6 ``clk`` cycles (3 ``axi_clk``
+  cycles). Two tree stages and three cycles give 5 cycles, rounded up to 8.
+
+The upstream senders of strips and clusters share ``rst_n`` with the block, so
+that after ``rst_n`` every stream starts at an event boundary with event 0.
+
+2.3 Modes
+---------
+
+The block has two modes. In ``func``, ``scan_en`` is 0 and the clocks run at
+the periods above. In ``shift``, ``scan_en`` is 1, and ``clk`` and ``axi_clk``
+run in phase at 10 ns (100 MHz). Scan is full. Every flip-flop is an ASAP7
+scan flop (SDFH, whose only output is QN, so chains invert at every flop), in
+chains of at most 512 flops, each chain on one clock. Each tile has 8 chains on
+``clk``. The top has 10 chains of its own, 9 on ``clk`` and 1 on ``axi_clk``.
+Clock gates are the kit's integrated clock gate behind the wrapper
+``p0f_clock_gate``, with the test enable driven by ``scan_en`` so that shift
+passes every edge. There is no asynchronous reset, no latch and no
+synchroniser.
+
+3 Data formats
+==============
+
+3.1 Strip beat
+--------------
+
+A plane sends 16 beats per event. Beat b (0 to 15) carries strips 16b to
+16b + 15, and strip 16b + s is the unsigned 10-bit amplitude in
+``strip_*_data[10s+9:10s]``. ``strip_*_last`` is 1 on beat 15 only.
+
+3.2 Cluster word
+----------------
+
+Each cluster word is 64 bits, with the fields given in the following table.
+
+=========  =======  ===========================================================
+Bits       Field    Meaning
+=========  =======  ===========================================================
+[63:55]    channel  calorimeter channel, 0 to 511
+[54:39]    energy   raw energy, unsigned
+[38:31]    x        centre strip in plane X
+[30:23]    y        centre strip in plane Y
+[22:15]    event    event number, modulo 256
+[14]       last     last word of the event
+[13]       empty    the event has no cluster, and this word carries none
+[12:0]     spare    ignored
+=========  =======  ===========================================================
+
+An event with clusters sends one word per cluster, with ``last`` set on the
+final word and ``empty`` clear. An event without clusters sends exactly one word
+with both ``empty`` and ``last`` set, and its other fields are ignored.
+
+3.3 SRAM words
+--------------
+
+A geometry word holds the calibrated position of one strip in angle units as a
+signed 16-bit value in bits [15:0]. Bits [31:16] are ignored. Address k of
+``u_geom_x`` belongs to strip k of plane X, and likewise for plane Y.
+
+A gain word holds the pedestal in bits [15:0] and the gain in bits [31:16], both
+unsigned. Channel c is at address c[7:0] of ``u_gain_lo`` when c[8] = 0 and of
+``u_gain_hi`` when c[8] = 1. The gain is in units of 1/4096.
+
+3.4 Photon record
+-----------------
+
+A photon record is 48 bits: x angle in [47:32] and y angle in [31:16], both
+signed, and the calibrated energy E in [15:0], unsigned.
+
+3.5 List entry
+--------------
+
+A tile's list holds four entries of 43 bits, entry 0 being the best, at
+``list_data[43k+42:43k]`` for entry k. An entry holds ``valid`` in [42], ``i``
+in [41:37], ``j`` in [36:32], the mass m in [31:16] and the distance d in
+[15:0]. An entry that is not valid is all zeros.
+
+3.6 Trigger word
+----------------
+
+The trigger word has the fields given in the following table.
+
+==========  ========  =========================================================
+Bits        Field     Meaning
+==========  ========  =========================================================
+[127:112]   event     number of the event since rst_n, modulo 65,536
+[111:107]   photons   photon records in the event, 0 to NUM_PHOTONS
+[106:104]   pairs     valid entries, 0 to 4
+[103]       framing   a framing error in either plane of this event
+[102]       mismatch  a cluster of this event carried another event number
+[101]       overflow  a cluster was dropped because NUM_PHOTONS were stored
+[100]       nopeak    a cluster was dropped for want of an X or a Y peak
+[99:0]      entries   four 25-bit entries, entry k at [25k+24:25k]
+==========  ========  =========================================================
+
+Entry 0 is the best. An entry holds ``valid`` in [24], ``i`` in [23:20], ``j``
+in [19:16] and the mass m in [15:0]. Valid entries come first, and an entry that
+is not valid is all zeros.
+
+4 Strip inputs and peak finders
+===============================
+
+4.1 Strip inputs
+----------------
+
+Each plane enters through a two-entry skid buffer with a registered
+``strip_*_ready``. The skid buffer's output is where run control stops the
+stream (section 9). Beats still waiting in the skid buffer are not part of the
+drained condition.
+
+4.2 Framing
+-----------
+
+Each plane counts beats from 0 to 15. A beat with ``last`` set before beat 15,
+or beat 15 without ``last``, is a framing error. In both cases the event ends
+with that beat, strips not received are taken as amplitude 0, and the next
+beat is beat 0 of the next event. A framing error adds one to the plane's
+framing counter, sets the plane's sticky framing bit in STATUS, and sets the
+event's ``framing`` flag in its trigger word.
+
+4.3 Peak rule
+-------------
+
+Strip k (0 to 255) of a plane is a peak when all three of the following hold,
+with a(-1) = a(256) = 0:
+
+* a(k) >= T, where T is the plane's threshold;
+* a(k) > a(k-1);
+* a(k) >= a(k+1).
+
+On a plateau of equal amplitudes, only the lowest-numbered strip is therefore a
+peak. A peak decision for the last strip of a beat waits for the first strip of
+the next beat. The peak finder builds one 256-bit peak map per plane and event.
+
+4.4 Peak maps
+-------------
+
+Each plane has three peak maps, used in rotation: event e goes to map e mod 3.
+A map is in use from its first beat until the matcher releases it after the
+event's last cluster word. The strip input holds its stream when all three maps
+are in use. Three maps, rather than two, let the strips of the next event flow
+while the matcher restarts from the cluster buffer, which holds the 16-cycle
+interval for every cluster count from 0 to 16 per event.
+
+5 Cluster path
+==============
+
+5.1 Bypass and cluster buffer
+-----------------------------
+
+The cluster input counts its events by the ``last`` words it has accepted. A
+word goes straight to the matcher when the cluster buffer is empty, both peak
+maps of the word's event are complete, and the matcher can accept it.
+Otherwise it is written to the cluster buffer (``u_clus_buf``, 128 words), and
+``clus_ready`` is low while the buffer is full. When the buffer is not empty and
+both peak maps of the event of the word at its head are complete, the buffer
+drains one word a cycle into the matcher, with the cluster input held, until it
+is empty or its head word belongs to an event whose maps are not yet complete.
+The cluster buffer is single-port, and these rules never give it a read and a
+write in one cycle.
+
+5.2 Window search
+-----------------
+
+For each cluster word that is not empty, the matcher searches each plane's
+peak map of its event around the cluster's centre strip c, with the plane's
+half-width h (0 to 15). The candidates are the peaks k with
+max(0, c-h) <= k <= min(255, c+h). The nearest candidate is the one with the
+smallest abs(k-c), and of two at equal distance the lower strip is taken.
+
+5.3 Calibration and records
+---------------------------
+
+A cluster with a peak in both planes becomes a photon record when fewer than
+``NUM_PHOTONS`` records of its event are stored. Its x angle is the geometry
+word of strip kx in ``u_geom_x``, its y angle that of strip ky in
+``u_geom_y``, and its energy is
+
+   E = min(65535, (max(0, energy - pedestal) * gain) >> 12),
+
+with the product taken to 32 bits. Records are numbered from 0 in the order of
+their cluster words, and this number is the photon's slot index i or j.
+
+A cluster without a peak in either plane is dropped, counted in NOPEAK_COUNT,
+and flags the event ``nopeak``. A cluster with both peaks that finds
+``NUM_PHOTONS`` records already stored is dropped, counted in
+OVERFLOW_COUNT, and flags the event ``overflow``.
+
+5.4 Event number check
+----------------------
+
+The matcher counts strip events. When a cluster word's ``event`` field differs
+from the low 8 bits of the number of the event that the matcher is working on,
+the word is still processed as part of that event, the mismatch counter adds
+one, the sticky mismatch bit in STATUS is set, and the event's ``mismatch`` flag
+is set. An empty word is checked in the same way.
+
+5.5 End of event
+----------------
+
+After the ``last`` word of an event, the matcher releases the event's two peak
+maps and hands the event to the broadcaster with its photon count and its four
+flags.
+
+6 Event buffers and broadcaster
+===============================
+
+Records of even events are written to ``u_evbuf_a`` and those of odd events to
+``u_evbuf_b``, at address {e[3:1], i[3:0]} for event e and record i. The
+broadcaster holds up to four complete events, and the matcher waits at an
+event's end while four are held.
+
+Every cycle the broadcaster has priority on both event buffers. The matcher
+waits in any cycle in which the broadcaster reads the SRAM that it needs to
+write. This outcome is fixed, so each SRAM sees at most one access a cycle.
+
+The broadcaster starts an event when one is complete and at least 16 cycles
+have passed since its last start. It then drives ``NUM_PHOTONS`` slots on the
+broadcast bus, one a cycle, in slot order: ``bc_valid`` is 1, ``bc_present``
+says whether the slot holds a record, ``bc_photon`` carries the record (zero in
+an empty slot), and ``bc_last`` marks slot ``NUM_PHOTONS``-1. Only slots that
+hold a record are read from the SRAM. Its start and the matcher's first write
+of the next event each lose no cycle.
+
+7 Tile
+======
+
+7.1 Event store and scheduler
+-----------------------------
+
+Every tile input and output is registered at the tile's edge. The event store
+has two banks of ``NUM_PHOTONS`` slots of 48 bits and a present bit each. The
+broadcast writes one slot a cycle into the write bank, and ``bc_last`` swaps
+the banks. Each slot's registers sit behind one clock gate.
+
+The pairs of an event are numbered in (i, j) order for i < j, so pair 0 is
+(0, 1) and pair N-1 is (1, 2). Tile t evaluates pair numbers t, t+8, t+16 and
+so on. Every tile issues ceil(N(N-1)/16) pair slots per event, one a cycle,
+starting the cycle after the bank swap, and pads the rest with invalid pairs,
+so that all eight lists finish in the same cycle. A pair is valid when both of
+its slots hold photons.
+
+7.2 Pair arithmetic
+-------------------
+
+The arithmetic is given in the following table. All values are integers, and
+each truncation drops low bits.
+
+====================  ===========================  ==========================
+Step                  Result                       Width
+====================  ===========================  ==========================
+angle differences     dx = xi - xj, dy = yi - yj   17 bits signed
+squared separation    r2 = dx*dx + dy*dy           33 bits
+                      r2t = r2 >> 9                24 bits
+energy product        ee = Ei * Ej                 32 bits
+                      eet = ee >> 8                24 bits
+their product         q = r2t * eet                48 bits
+                      qt = q >> 16                 32 bits
+mass                  m = floor(sqrt(qt))          16 bits
+distance              d = abs(m - mass_ref)        16 bits
+====================  ===========================  ==========================
+
+7.3 Pipeline
+------------
+
+The operand registers are stage p00. Stages p01 to p12 follow the plan in the
+following table, and every register of a stage carries the stage in its name.
+
+=========  ===================================================================
+Stage      Work
+=========  ===================================================================
+p01        differences and partial products of both squares and ee
+p02        sums of r2 and ee, truncation
+p03        partial products of r2t * eet
+p04        sum of the product, first root bits
+p05-p11    floor square root, two or three bits a stage
+p12        distance from the reference, insertion into the list
+=========  ===================================================================
+
+The latency from the operand registers to the list is the same for every pair,
+and the exact counts are given in the interface document, section 4.
+
+7.4 Best four
+-------------
+
+The list keeps the four valid pairs of smallest d, and of equal d the lower
+pair number. Insertion is a one-cycle compare-and-shift loop. The first pair
+slot of an event starts from an empty list. When the last pair slot of an event
+has been inserted, the list is copied to the ``list_*`` output registers and
+``list_valid`` is 1 for one cycle.
+
+8 Merge and trigger word
+========================
+
+The merge joins the eight lists in three registered levels. The first level
+joins the two tiles of each column (t and t+4), the second joins two adjacent
+columns, and the third joins the two halves. Each join keeps the four best of
+its two inputs, by d and then by pair number (i, then j). The trigger word is
+then registered with the event's number, photon count and flags, which travel
+from the broadcaster to the merge in a queue of four events. ``trig_valid`` is
+1 for one cycle per event, every event included, also one without photons.
+All eight ``list_valid`` pulses fall in one cycle, and the top asserts this.
+
+9 Run control and drain
+=======================
+
+Each input counts its completed events at the output of its skid buffer, and
+notes whether it has passed part of an unfinished event. When ``run`` falls,
+the block records the stop point S, the highest event that any of the three
+inputs has started (its completed count, plus one if it is in mid-event). While
+``run`` is 0, each input passes words out of its skid buffer only until it has
+completed S events. After ``rst_n`` S is 0, so nothing passes until ``run`` is
+set. Setting ``run`` removes the stop.
+
+The datapath has drained when ``run`` is 0, the three inputs have completed
+the same number of events, and the cluster buffer, the matcher, the event
+buffers, the broadcaster, the tiles and the merge are all empty. Datapath
+configuration (THRESHOLD, WINDOW, MASS_REF) and the calibration SRAMs can be
+written only while the datapath has drained, and the SRAMs can be read only
+then. Otherwise the access completes with SLVERR and changes nothing.
+
+10 Configuration interface
+==========================
+
+Configuration is AXI4-Lite on ``axi_clk``, one access at a time. The engine
+hands each access to the compute domain by a request and acknowledge carrying a
+transfer tag, and the compute domain completes it within 6 ``clk`` cycles. The
+register map, the SRAM windows and every case in which two requests meet are
+given in the Irenax-P0F interface document.
+
+11 Floorplan
+============
+
+11.1 Tile
+---------
+
+The tile is a rectangle of about 63 um along the feeder band by 75 um deep
+(1:1.2), at 62% starting utilization, from an estimate of 2,900 um2 of cells
+(2,800 scan flops at 0.36 um2 and 23,000 other cells at 0.08 um2). The first
+synthesis fixes the exact outline. All ports lie on the south edge, which faces
+the band in the upper row. The event store lies along the port edge, the
+scheduler and operand registers behind it, and the pair pipeline runs away from
+the edge and folds back, so that the list registers end next to the port edge.
+The grid has M1 and M2 rails and M5 and M6 straps, the M6 straps being the
+supply pins. Signals route on M1 to M6.
+
+11.2 Top
+--------
+
+The top holds two rows of four tiles on either side of a feeder band that holds
+the SRAMs. The lower row uses the tile mirrored about the x axis, so the tile's
+height is a whole number of row pairs. Channels between tiles are 10 um at most
+and carry routing only. The band is about 48 um tall, set by the 42 um SRAMs,
+and about 280 um long, giving a die of about 290 by 215 um. The 256x32 SRAMs
+stand upright with their pins facing the logic that reads them. Inputs enter on
+the west edge, the trigger word leaves on the east edge, and AXI4-Lite, clocks,
+resets and scan ports are on the south edge. Top signals route on M1 to M7,
+crossing the tiles on M7 only. The top's grid adds M7 to M9, with M8 and M9
+carrying power only, and reaches the tiles' M6 pins.
+
+11.3 Clock structure
+--------------------
+
+The clocks enter at the south centre channel and rise to the band centre, from
+where the trunk serves both rows. The top's registers that talk to tiles are
+clocked to match the tile's insertion delay, which the tile's timing views
+state. ``clk`` and ``axi_clk`` are balanced where their registers meet.
+
+12 Budgets
+==========
+
+The slow-corner budget of a pair stage is the 941 ps period less 30 ps of
+uncertainty, 20 ps of skew, about 90 ps of clock-to-output of an LVT scan flop
+(SDFHx1 gives 77 to 94 ps at SS), 25 ps of setup and the 5% derate, which leaves
+about 730 ps of logic. Flip-flops and clock buffers are therefore LVT. Stages
+are planned at 620 to 650 ps, and every stage's worst setup slack must lie
+within 150 ps of the tightest stage's. Hold is repaired at the fast corner with
+8 ps of uncertainty.
+
+The tile's port budgets are 500 ps for inputs and for outputs against ``clk``,
+with minimum delays of 0, which leaves 441 ps inside the tile for each, since
+every tile port is registered at the edge. In shift mode every port has a
+budget of 5 ns.
+
+The static IR-drop limit of 3% per rail is split into 1% within the tile and 2%
+in the top's grid down to the tile pins. SLVT cells are at most 32% at each
+level. Every flip-flop drives at most 24 loads after routing, through clones
+made from placed timing.
