@@ -90,7 +90,9 @@ Kinds: RW can be written at any time. CFG can be written only while
 written. Counters wrap at 65,536 and are cleared only by ``rst_n``. The sticky
 STATUS bits are set by the events named in the specification, sections 4.2,
 5.3 and 5.4. ``STATUS.drained`` is the condition of the specification,
-section 9, registered.
+section 9, registered. It is 0 in reset and becomes 1 a few cycles after
+``rst_n`` is released, because ``run`` is then 0 and the datapath is empty, so
+STATUS reads 0x00000001 once the block has settled.
 
 2.2 SRAM windows
 ----------------

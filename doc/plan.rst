@@ -255,10 +255,11 @@ interval for every cluster count from 0 to 16 per event.
 -----------------------------
 
 The cluster input counts its events by the ``last`` words it has accepted. A
-word goes straight to the matcher when the cluster buffer is empty, both peak
-maps of the word's event are complete, and the matcher can accept it.
-Otherwise it is written to the cluster buffer (``u_clus_buf``, 128 words), and
-``clus_ready`` is low while the buffer is full. When the buffer is not empty and
+word goes straight to the matcher when the cluster buffer is empty and both
+peak maps of the word's event are complete. It waits at the output of the
+input's skid buffer while the matcher cannot accept it. Otherwise it is written
+to the cluster buffer (``u_clus_buf``, 128 words), and ``clus_ready`` is low
+while the buffer is full. When the buffer is not empty and
 both peak maps of the event of the word at its head are complete, the buffer
 drains one word a cycle into the matcher, with the cluster input held, until it
 is empty or its head word belongs to an event whose maps are not yet complete.
