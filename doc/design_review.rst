@@ -1,0 +1,125 @@
+=====================================
+Irenax-P0F design review
+=====================================
+
+The plan was reviewed by readers who had no part in it and who were given only
+the requirements and the plan. They worked concrete cases through it and
+reported only faults that they could show. A second reading of the plan added
+two cases (S1 and S2). The following table gives each failing case, its
+severity, the fix or the reason for none, and the test or run that covers it.
+Bench runs are named by their plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Run falls at strip beat 9 of event k while clusters of k+1 are
+       buffered. Strips stop after k and clusters after k+1, whose peak maps
+       never come, so the datapath never drains and every configuration
+       access returns SLVERR until rst_n.
+     - high
+     - When run falls, every input keeps accepting until it has finished the
+       highest event that any input has started. Drained means equal event
+       counts on all three inputs and empty buffers and pipelines
+       (specification, section 9).
+     - Bench run ``test=run_stop``: run cleared at every beat position with
+       the inputs out of step, then drain, SRAM access and restart.
+   * - R2
+     - rst_n alone in mid-traffic with strips at beat 7 of event k and
+       clusters in event k+2. The streams carry no event number, so later
+       events pair clusters with the wrong peak maps.
+     - high
+     - Senders share rst_n and restart at event 0. The cluster word carries
+       an 8-bit event number, and a mismatch is flagged and counted
+       (specification, section 5.4).
+     - Bench run ``test=rst_alone``: results correct after restart, and a
+       cluster stream that does not restart is flagged.
+   * - R3
+     - Event 2 has two photons, so event 3's first record would go to event
+       buffer b while the broadcaster still reads event 1 from it: two
+       accesses to a single-port SRAM in one cycle.
+     - medium
+     - The broadcaster has priority in every cycle and the matcher waits
+       (specification, section 6).
+     - Assertion in ``p0f_broadcaster`` of one access per SRAM per cycle,
+       active in every bench run, with photon counts from 0 to NUM_PHOTONS
+       in ``test=workload``.
+   * - R4
+     - The first interval formula ignored the 16 strip beats, and N above 16
+       breaks the 16-cycle interval (24 cycles at N = 20).
+     - high
+     - Interval max(16, N, ceil(N(N-1)/16)), with N set within 12 to 16
+       (specification, section 1).
+     - ``FIGURE event_interval_cycles`` of ``test=workload`` against the
+       limit of 16. The sizing record in runs/ gives the cell count at each
+       N tried.
+   * - R5
+     - At N = 12 there are 66 pairs, so tiles 0 and 1 would get 9 and the
+       rest 8, and the merge would join finished lists with unfinished ones.
+     - medium
+     - Every tile issues ceil(N(N-1)/16) pair slots and pads with invalid
+       pairs (specification, section 7.1).
+     - Assertion in ``p0f_merge`` that all eight ``list_valid`` pulses
+       coincide, active in every bench run.
+   * - R6
+     - Ready and valid outputs stay high through the reset tree's latency, so
+       beats accepted then are lost.
+     - medium
+     - Port registers take reset from the tree's entry stage and leave it
+       after its last stage (specification, section 2.2).
+     - Bench runs ``test=rst_alone``, ``test=axi_rst_alone`` and
+       ``test=resets_min``: every ready and valid checked from the first
+       cycle of reset, and an access in the first cycle after it.
+   * - R7
+     - The stage budget assumed 50 ps of clock-to-output, but SDFHx1 at SS
+       gives 77 to 94 ps (LVT) and 103 to 125 ps (RVT).
+     - medium
+     - Budget restated at about 730 ps with LVT flops and clock buffers, and
+       stages planned at 620 to 650 ps (specification, section 12).
+     - Placed timing of the tile at SS with scan flops, clock gates, derates
+       and uncertainty (runs/).
+   * - R8
+     - Stage p02 needs six 3:2 levels and a 33-bit adder (830 to 944 ps),
+       while p01 has about 490 ps.
+     - medium
+     - The first compression levels move into p01 (specification,
+       section 7.3).
+     - Stage-balance report on placed timing (runs/).
+   * - R9
+     - At least 64 tile chains plus the top's own need about 132 scan pins,
+       while a 10 um channel offers about 104 on M5.
+     - medium
+     - Scan ports are spread along the south edge, on M7 over the lower
+       tiles and on M5 in the channels.
+     - Floorplan check script in CI (pin sides and layers).
+   * - R10
+     - The kit ships LEF and Liberty of fakeram7_128x64 and only an empty
+       simulation stub.
+     - low
+     - LEF and Liberty are the kit's, and the project writes only the
+       simulation model.
+     - ``macros`` check of the top's sign-off run.
+   * - S1
+     - With two peak maps per plane and 15 clusters per event, the matcher
+       frees a map only when an event's lookups end, so the next strips wait
+       and the pattern repeats every 33 cycles, 16.5 cycles per event.
+     - high
+     - Three peak maps per plane, so that strips continue while the matcher
+       restarts from the cluster buffer (specification, section 4.4).
+     - Bench run with 12 to 15 clusters per event, measuring the interval.
+   * - S2
+     - Run clears at an event boundary. The registered ready is still high, so
+       plane X accepts beat 0 of the next event and then stops, and the
+       datapath never drains.
+     - high
+     - Streams stop at the output of their skid buffers, and beats waiting in
+       a skid buffer are left out of the drained condition (specification,
+       sections 4.1 and 9).
+     - Bench run ``test=run_stop``: run cleared at an event boundary with a
+       beat offered, then drain and restart.
