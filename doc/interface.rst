@@ -165,6 +165,10 @@ cluster arriving while the buffer drains          ``clus_ready`` is low until
 STATUS W1C write in the cycle a sticky event      the bit stays set
 occurs
 counter increment and rst_n together              rst_n wins
+rst_n asserted while an AXI4-Lite access is in    SLVERR and nothing changes,
+the compute domain                                except an SRAM write already
+                                                  issued to the SRAM, which
+                                                  completes with OKAY
 ================================================  =============================
 
 4 Tile ports
@@ -186,7 +190,8 @@ bc_present             in    slot holds a photon record
 bc_photon[47:0]        in    photon record
 cfg_mass_ref[15:0]     in    reference mass, static while events flow
 list_valid             out   list of one event, one cycle
-list_data[171:0]       out   four entries of 43 bits
+list_data[171:0]       out   four entries of 43 bits, held until the
+                             next ``list_valid``
 scan_en                in    scan shift enable
 scan_in[7:0]           in    scan chain inputs
 scan_out[7:0]          out   scan chain outputs

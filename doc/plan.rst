@@ -96,16 +96,22 @@ reset. ``axi_rst_n`` is registered on entry and distributed by one more stage.
 The minimum reset lengths are derived as follows.
 
 * ``rst_n`` must be held low for at least 16 ``clk`` cycles. The tree passes a
-  pulse of one cycle to every register, but an AXI4-Lite request handed to the
-  compute domain just before the reset may be in its compute-side handler for
-  up to 6 ``clk`` cycles, and the engine must see the compute domain in reset
-  for at least one ``axi_clk`` cycle after that. Five tree stages, six handler
-  cycles and two cycles of the ``axi_clk`` phase give 13 cycles, rounded up to
-  16 cycles, which is one event interval.
+  pulse of one cycle to every register, and the compute-side handler answers an
+  AXI4-Lite access caught by the reset itself, so five cycles would clear the
+  tree and the handshake. The minimum of 16 cycles, one event interval, keeps a
+  margin over that.
 * ``axi_rst_n`` must be held low for at least 8 ``axi_clk`` cycles. The engine
-  copies the compute side's acknowledge tag while it is in reset, and a request
-  handed over before the reset completes within 6 ``clk`` cycles (3 ``axi_clk``
-  cycles). Two tree stages and three cycles give 5 cycles, rounded up to 8.
+  can still hand over a request at the second edge after the reset is sampled,
+  and the compute side answers within 6 ``clk`` cycles (3 ``axi_clk`` cycles),
+  after which the engine copies the compute side's acknowledge tag. Four cycles
+  would therefore suffice, and the minimum of 8 keeps a margin.
+
+The release is exact to the cycle. With R the first ``clk`` edge at which
+``rst_n`` is sampled high, the stream readies are 0 up to edge R+4, when the
+tiles' deepest stage releases, and can be 1 from the cycle after it.
+``trig_valid`` can be 1 from the cycle after edge R+5. With R the first
+``axi_clk`` edge at which ``axi_rst_n`` is sampled high, the AXI4-Lite readies
+and valids can be 1 from the cycle after edge R+1.
 
 The upstream senders of strips and clusters share ``rst_n`` with the block, so
 that after ``rst_n`` every stream starts at an event boundary with event 0.
@@ -327,7 +333,12 @@ broadcast bus, one a cycle, in slot order: ``bc_valid`` is 1, ``bc_present``
 says whether the slot holds a record, ``bc_photon`` carries the record (zero in
 an empty slot), and ``bc_last`` marks slot ``NUM_PHOTONS``-1. Only slots that
 hold a record are read from the SRAM. Its start and the matcher's first write
-of the next event each lose no cycle.
+of the next event each lose no cycle. An event whose end is handed over while
+the broadcaster's queue is empty and 16 cycles have passed starts in that same
+cycle, and slot 0 is read from the SRAM in the start cycle. Both are needed at
+16 photons, because each event buffer is then read for 16 cycles and written for
+16 cycles in every 32. The first slot reaches the tile ports 3 cycles after the
+start.
 
 7 Tile
 ======
@@ -399,9 +410,12 @@ has been inserted, the list is copied to the ``list_*`` output registers and
 8 Merge and trigger word
 ========================
 
-The merge joins the eight lists in three registered levels. The first level
-joins the two tiles of each column (t and t+4), the second joins two adjacent
-columns, and the third joins the two halves. Each join keeps the four best of
+The merge joins the eight lists in three levels of two registered cycles each,
+the first comparing and the second selecting. The first level joins the two
+tiles of each column (t and t+4), the second joins two adjacent columns, and the
+third joins the two halves. A tile's ``list_data`` holds until its next
+``list_valid``, and the first level relies on it for the cycle after
+``list_valid``. The trigger word follows ``list_valid`` by 7 cycles. Each join keeps the four best of
 its two inputs, by d and then by pair number (i, then j). The trigger word is
 then registered with the event's number, photon count and flags, which travel
 from the broadcaster to the merge in a queue of four events. ``trig_valid`` is
