@@ -88,8 +88,9 @@ Bench runs are named by their plusargs.
      - Stage p02 needs six 3:2 levels and a 33-bit adder (830 to 944 ps),
        while p01 has about 490 ps.
      - medium
-     - The first compression levels move into p01 (specification,
-       section 7.3).
+     - Three carry-save levels move into p01, and the root is spread so
+       that the pipeline has eleven stages of 430 to 650 ps of logic
+       (specification, section 7.3).
      - Stage-balance report on placed timing (runs/).
    * - R9
      - At least 64 tile chains plus the top's own need about 132 scan pins,

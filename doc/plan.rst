@@ -381,22 +381,27 @@ distance              d = abs(m - mass_ref)        16 bits
 7.3 Pipeline
 ------------
 
-The operand registers are stage p00. Stages p01 to p12 follow the plan in the
+The operand registers are stage p00. Stages p01 to p11 follow the plan in the
 following table, and every register of a stage carries the stage in its name.
 
 =========  ===================================================================
 Stage      Work
 =========  ===================================================================
-p01        differences and partial products of both squares and ee
-p02        sums of r2 and ee, truncation
-p03        partial products of r2t * eet
-p04        sum of the product, first root bits
-p05-p11    floor square root, two or three bits a stage
-p12        distance from the reference, insertion into the list
+p01        differences, partial products of both squares and ee, three
+           carry-save levels
+p02        remaining compression, 33-bit and 32-bit adders, truncation
+p03        partial products of r2t * eet, compressed to two rows
+p04        48-bit adder, root bits 15 to 13
+p05        root bits 12 to 10
+p06-p10    root bits 9 to 0, two bits a stage
+p11        distance from the reference, insertion into the list
 =========  ===================================================================
 
-The latency from the operand registers to the list is the same for every pair,
-and the exact counts are given in the interface document, section 4.
+The latency from the operand registers to the list is 11 cycles for every
+pair, against a limit of 26. A twelfth stage would hold only 200 to 300 ps of
+logic and break the balance between stages, so the root bits are spread over
+eleven. ``list_valid`` is on the tile's port 29 cycles after ``bc_last`` was on
+it (PAIR_SLOTS + 14 in general).
 
 7.4 Best four
 -------------

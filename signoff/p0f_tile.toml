@@ -61,3 +61,12 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched by location after placement"
+
+# ----------------------------------------------------------------------------
+# Unit testbench
+# ----------------------------------------------------------------------------
+[[extra_bench]]
+top       = "p0f_tile_tb"
+files     = ["tb/p0f_tile_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=random +seed=1", "+test=corners", "+test=reset +seed=2", "+test=sparse +seed=3"]
