@@ -67,7 +67,9 @@
       "+test=resets_min +seed=7",
       "+test=run_stop +seed=8",
       "+test=axi +seed=9",
-      "+test=stalls +seed=10"
+      "+test=stalls +seed=10",
+      "+test=boundaries +seed=11",
+      "+test=pairs +seed=12"
     ]
   },
   "spec": "doc/plan.rst",

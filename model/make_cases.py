@@ -3,6 +3,7 @@
 # make_cases.py: testbench stimulus and expected results
 # =============================================================================
 
+import math
 import random
 import shutil
 import sys
@@ -444,6 +445,52 @@ def formats_far_reference(seed=43):
     return Segment("formats_3", config, memories, events)
 
 
+def window_layouts():
+    """Nearest peak at every distance and side, alone, with a farther peak, or with a tie."""
+    layouts = []
+    for distance in range(16):
+        for side in (-1, 1):
+            for other in ("alone", "farther", "tie"):
+                layouts.append((distance, side, other))
+    return layouts
+
+
+def window_region(amplitudes, centre, layout):
+    distance, side, other = layout
+    amplitudes[centre + side * distance] = 600
+    if other == "farther" and distance < 15:
+        amplitudes[centre - side * (distance + 1)] = 500
+    elif other == "tie" and distance > 0:
+        amplitudes[centre - side * distance] = 600
+
+
+def window_segment(name, seed, half_width_x, half_width_y):
+    """Clusters that each search one plane, with a peak at their centre in the other."""
+    rng = random.Random(seed)
+    config = Config(threshold_x=100, threshold_y=100, window_x=half_width_x,
+                    window_y=half_width_y)
+    memories = standard_memories()
+    tests = [(plane_name, layout) for plane_name in ("x", "y") for layout in window_layouts()]
+    rng.shuffle(tests)
+    centred = (0, 1, "alone")
+    events = []
+    while tests:
+        planes = {"x": blank(), "y": blank()}
+        centres = {}
+        for plane_name in ("x", "y"):
+            beats = [2, 7, 12]
+            rng.shuffle(beats)
+            centres[plane_name] = [16 * beat + 8 for beat in beats]
+        for index in range(3):
+            plane_name, layout = tests.pop() if tests else ("x", centred)
+            other = "y" if plane_name == "x" else "x"
+            window_region(planes[plane_name], centres[plane_name][index], layout)
+            window_region(planes[other], centres[other][index], centred)
+        clusters = [random_cluster(rng, x, y) for x, y in zip(centres["x"], centres["y"])]
+        events.append(Event(x=planes["x"], y=planes["y"], clusters=clusters))
+    return Segment(name, config, memories, events)
+
+
 def framing_segment(seed=51):
     rng = random.Random(seed)
     config = Config(threshold_x=100, threshold_y=100, window_x=4, window_y=4)
@@ -490,6 +537,452 @@ def axi_segment(seed=61):
     events += [random_event(rng, pools, config, rng.randint(0, 10)) for _ in range(13)]
     config = with_reference(config, median_mass_reference(events, config, memories))
     return Segment("axi", config, memories, events)
+
+
+# -----------------------------------------------------------------------------
+# Peak decisions at beat boundaries
+# -----------------------------------------------------------------------------
+
+# Amplitudes of strips s-1, s, s+1 and s+2 around the boundary between
+# strip s = 16b + 15 and strip 16b + 16, for threshold t
+BOUNDARY_SHAPES = [
+    lambda t: (t - 40, t + 200, t + 100, t + 60),   # s greater
+    lambda t: (t - 40, t + 300, t + 300, t - 20),   # equal
+    lambda t: (t - 40, t + 100, t + 400, t + 10),   # s smaller
+    lambda t: (5, t, t - 1, 5),                     # s greater, at threshold
+    lambda t: (t + 500, t + 200, t + 100, 3),       # left neighbour higher
+    lambda t: (3, t - 1, t - 1, 3),                 # plateau below threshold
+    lambda t: (3, t + 10, t + 300, t + 300),        # s smaller, then a plateau
+    lambda t: (3, t - 1, t, 2),                     # s smaller, at threshold
+]
+
+ANCHOR_STRIP = 7
+PROBE_WORDS = 16
+
+
+def boundary_plane(threshold, shapes, anchor_beat):
+    """Plane with a shape at each of the 17 boundaries, -1 to 15, and one anchor peak."""
+    amplitudes = [(11 * (strip % 16)) % 37 for strip in range(model.STRIPS)]
+    for boundary, shape in enumerate(shapes, start=-1):
+        edge = 16 * boundary + 15
+        for offset, value in zip((-1, 0, 1, 2), BOUNDARY_SHAPES[shape](threshold)):
+            if 0 <= edge + offset < model.STRIPS:
+                amplitudes[edge + offset] = value
+    amplitudes[16 * anchor_beat + ANCHOR_STRIP] = 1000
+    return amplitudes
+
+
+def boundary_strips(boundary):
+    edge = 16 * boundary + 15
+    return [strip for strip in (edge, edge + 1) if 0 <= strip < model.STRIPS] or [0]
+
+
+def probe_cluster(rng, plane_name, strip, anchor):
+    x, y = (strip, anchor) if plane_name == "x" else (anchor, strip)
+    return random_cluster(rng, x, y)
+
+
+def last_strip_peak(amplitudes, threshold, last_at, strip):
+    return bool(model.peak_map(received(amplitudes, last_at), threshold) >> strip & 1)
+
+
+def boundary_segment(seed=101):
+    rng = random.Random(seed)
+    config = Config(threshold_x=300, threshold_y=200, window_x=0, window_y=0)
+    thresholds = {"x": config.threshold_x, "y": config.threshold_y}
+    memories = standard_memories()
+    events = []
+    shape_count = len(BOUNDARY_SHAPES)
+
+    # Every boundary and shape in each plane and each of the three maps
+    schedule = {}
+    for plane_name in ("x", "y"):
+        for peak_map in range(3):
+            combos = [(boundary, shape) for boundary in range(-1, 16) for shape in range(shape_count)]
+            rng.shuffle(combos)
+            schedule[plane_name, peak_map] = combos
+    while any(schedule.values()):
+        peak_map = len(events) % 3
+        planes = {}
+        anchors = {}
+        probes = []
+        for plane_name in ("x", "y"):
+            shapes = [rng.randrange(shape_count) for _ in range(17)]
+            pending = schedule[plane_name, peak_map]
+            chosen = []
+            for combo in list(pending):
+                if len(chosen) < PROBE_WORDS // 4 and combo[0] not in [taken[0] for taken in chosen]:
+                    chosen.append(combo)
+                    pending.remove(combo)
+            for boundary, shape in chosen:
+                shapes[boundary + 1] = shape
+                probes += [(plane_name, strip) for strip in boundary_strips(boundary)]
+            anchors[plane_name] = rng.randrange(16)
+            planes[plane_name] = boundary_plane(thresholds[plane_name], shapes, anchors[plane_name])
+        while len(probes) < PROBE_WORDS:
+            probes.append((rng.choice("xy"), rng.randrange(model.STRIPS)))
+        rng.shuffle(probes)
+        other = {"x": "y", "y": "x"}
+        clusters = [probe_cluster(rng, name, strip, 16 * anchors[other[name]] + ANCHOR_STRIP)
+                    for name, strip in probes[:PROBE_WORDS]]
+        events.append(Event(x=planes["x"], y=planes["y"], clusters=clusters))
+
+    # The last strip of an early last beat, against the last strip of the
+    # beat before it, in every beat position and map of both planes
+    for round_index in range(2):
+        positions = list(range(15))
+        rng.shuffle(positions)
+        for x_last in range(15):
+            for peak_map in range(3):
+                while len(events) % 3 != peak_map:
+                    events.append(Event(x=blank(), y=blank()))
+                y_last = positions[(x_last + 5 * peak_map) % 15]
+                last_at = {"x": x_last, "y": y_last}
+                planes = {}
+                anchors = {}
+                for plane_name in ("x", "y"):
+                    position = last_at[plane_name]
+                    anchors[plane_name] = rng.randint(0, position)
+                    want_last = (round_index + peak_map + position) % 2 == 0
+                    while True:
+                        shapes = [rng.randrange(shape_count) for _ in range(17)]
+                        amplitudes = boundary_plane(thresholds[plane_name], shapes, anchors[plane_name])
+                        edge = 16 * position + 15
+                        here = last_strip_peak(amplitudes, thresholds[plane_name], position, edge)
+                        before = position > 0 and last_strip_peak(amplitudes, thresholds[plane_name],
+                                                                  position, edge - 16)
+                        if here == want_last and (position == 0 or before != here):
+                            break
+                    planes[plane_name] = amplitudes
+                clusters = []
+                other = {"x": "y", "y": "x"}
+                for plane_name in ("x", "y"):
+                    edge = 16 * last_at[plane_name] + 15
+                    anchor = 16 * anchors[other[plane_name]] + ANCHOR_STRIP
+                    for strip in (edge, edge - 1, edge - 16, edge - 15):
+                        if strip >= 0:
+                            clusters.append(probe_cluster(rng, plane_name, strip, anchor))
+                rng.shuffle(clusters)
+                events.append(Event(x=planes["x"], y=planes["y"], clusters=clusters,
+                                    x_last_at=x_last, y_last_at=y_last))
+
+    # Strips past an early last read as no peak, even where the map held a
+    # peak in its previous event. Full events with a peak at every odd strip
+    # fill the three maps, and short events in the same maps follow.
+    odd_peaks = [800 if strip % 2 else 0 for strip in range(model.STRIPS)]
+    for round_index in range(8):
+        while len(events) % 3 != 0:
+            events.append(Event(x=blank(), y=blank()))
+        for _ in range(3):
+            clusters = [random_cluster(rng, 2 * rng.randrange(128) + 1, 2 * rng.randrange(128) + 1)
+                        for _ in range(4)]
+            events.append(Event(x=list(odd_peaks), y=list(odd_peaks), clusters=clusters))
+        for peak_map in range(3):
+            last_at = {"x": (round_index + peak_map) % 8, "y": (3 * round_index + 2 * peak_map) % 8}
+            planes = {}
+            for plane_name in ("x", "y"):
+                shapes = [rng.randrange(shape_count) for _ in range(17)]
+                planes[plane_name] = boundary_plane(thresholds[plane_name], shapes, 0)
+            clusters = []
+            other = {"x": "y", "y": "x"}
+            for plane_name in ("x", "y"):
+                beyond = list(range(last_at[plane_name] + 1, 16))
+                rng.shuffle(beyond)
+                for beat in beyond[:PROBE_WORDS // 2]:
+                    strip = 16 * beat + (15 if rng.random() < 0.75 else 2 * rng.randrange(7) + 1)
+                    clusters.append(probe_cluster(rng, plane_name, strip, ANCHOR_STRIP))
+            rng.shuffle(clusters)
+            events.append(Event(x=planes["x"], y=planes["y"], clusters=clusters,
+                                x_last_at=last_at["x"], y_last_at=last_at["y"]))
+
+    # One-beat events end faster than the broadcaster starts them, so the
+    # matcher waits with a record at an event's end while the queue is full.
+    anchor_plane = {ANCHOR_STRIP: 900, ANCHOR_STRIP + 1: 50}
+    for index in range(48):
+        count = [1, 1, 1, 2, 0, 1, 3, 1][index % 8]
+        clusters = [random_cluster(rng, ANCHOR_STRIP, ANCHOR_STRIP) for _ in range(count)]
+        events.append(Event(x=plane(anchor_plane), y=plane(anchor_plane), clusters=clusters,
+                            x_last_at=0, y_last_at=0))
+    return Segment("boundaries", config, memories, events)
+
+
+# -----------------------------------------------------------------------------
+# Pair lists led by one tile
+# -----------------------------------------------------------------------------
+
+# Every even strip is a peak, so one beat pattern serves every event, and a
+# photon's angles are chosen through its strips.
+EVEN_PEAKS = [800 if strip % 2 == 0 else 0 for strip in range(model.STRIPS)]
+GRID_STEP = 256
+
+
+def grid_angle(strip):
+    return -32640 + GRID_STEP * strip
+
+
+def grid_memories(seed):
+    rng = random.Random(seed)
+    memories = Memories()
+    for strip in range(256):
+        memories.geom_x[strip] = rng.randrange(1 << 16) << 16 | (grid_angle(strip) & 0xFFFF)
+        memories.geom_y[strip] = rng.randrange(1 << 16) << 16 | (grid_angle(strip) & 0xFFFF)
+    memories.gain_lo = [4096 << 16] * 256
+    memories.gain_hi = [4096 << 16] * 256
+    return memories
+
+
+def tile_matchings(tile, size):
+    """Sets of `size` pairs of one tile that share no photon."""
+    edges = [(first, second) for first in range(PHOTONS) for second in range(first + 1, PHOTONS)
+             if model.pair_number(first, second) % model.NUM_TILES == tile]
+    found = []
+
+    def extend(start, used, chosen):
+        if len(chosen) == size:
+            found.append(list(chosen))
+            return
+        for index in range(start, len(edges)):
+            first, second = edges[index]
+            if first not in used and second not in used:
+                extend(index + 1, used | {first, second}, chosen + [edges[index]])
+
+    extend(0, set(), [])
+    return found
+
+
+def energy_for_mass(target, separation):
+    """Smallest common energy at which two photons `separation` apart reach the mass."""
+    low, high = 1, 0xFFFF
+    while low < high:
+        middle = (low + high) // 2
+        mass = model.pair_mass(model.Record(0, 0, middle), model.Record(separation, 0, middle))
+        if mass >= target:
+            high = middle
+        else:
+            low = middle + 1
+    return low
+
+
+def photon_cluster(rng, strip_x, strip_y, energy):
+    return Cluster(channel=rng.randrange(512), energy=energy, x=strip_x, y=strip_y,
+                   spare=rng.randrange(8192))
+
+
+def one_tile_event(rng, tile, reference):
+    """Five to seven close pairs of one tile, far from every other pair."""
+    cells = [(gx, gy) for gx in range(4) for gy in range(4)]
+    while True:
+        size = rng.randint(5, 7)
+        matching = rng.choice(tile_matchings(tile, size))
+        rng.shuffle(cells)
+        base = rng.randrange(0, 300)
+        slots = [None] * PHOTONS
+        for cell, (first, second) in zip(cells, matching):
+            gap = base + rng.randrange(16) if rng.random() < 0.75 else base ^ 1 << rng.randrange(4, 9)
+            mass = reference + gap if rng.random() < 0.5 else reference - gap
+            step = rng.choice([8, 10, 12])
+            strip_x = 24 + 64 * cell[0] + 2 * rng.randrange(4)
+            strip_y = 24 + 64 * cell[1] + 2 * rng.randrange(4)
+            energy = energy_for_mass(mass, GRID_STEP * step)
+            slots[first] = (strip_x, strip_y, energy)
+            slots[second] = (strip_x + step, strip_y, energy)
+        spare_cells = iter(cells[len(matching):])
+        for slot in range(PHOTONS):
+            if slots[slot] is None:
+                cell = next(spare_cells)
+                slots[slot] = (24 + 64 * cell[0], 24 + 64 * cell[1], rng.randint(30000, 0xFFFF))
+        records = [model.Record(grid_angle(x), grid_angle(y), energy) for x, y, energy in slots]
+        entries = model.pair_list(records, reference)
+        inside = sorted(entry for entry in entries
+                        if model.pair_number(entry[1], entry[2]) % model.NUM_TILES == tile)
+        outside = min(entry[0] for entry in entries
+                      if model.pair_number(entry[1], entry[2]) % model.NUM_TILES != tile)
+        if len(inside) >= 5 and inside[4][0] + 400 < outside:
+            return Event(x=list(EVEN_PEAKS), y=list(EVEN_PEAKS),
+                         clusters=[photon_cluster(rng, x, y, energy) for x, y, energy in slots])
+
+
+def one_tile_segment(seed=111, rounds=12):
+    rng = random.Random(seed)
+    reference = 1000
+    config = Config(threshold_x=500, threshold_y=500, window_x=0, window_y=0, mass_ref=reference)
+    events = [one_tile_event(rng, tile, reference)
+              for _ in range(rounds) for tile in range(model.NUM_TILES)]
+    return Segment("one_tile", config, grid_memories(seed), events)
+
+
+# -----------------------------------------------------------------------------
+# Products of large operands
+# -----------------------------------------------------------------------------
+
+
+def diameter_event(rng, tile):
+    """Four diameters of a circle of full-scale radius, as pairs of one tile at full energy."""
+    centre = grid_angle(0) + 127 * GRID_STEP
+    while True:
+        matching = rng.choice(tile_matchings(tile, 4))
+        turn = rng.random() * math.pi / 4
+        slots = [None] * PHOTONS
+        for index, (first, second) in enumerate(matching):
+            angle = turn + index * math.pi / 4
+            radius = rng.uniform(30500, 32500)
+            ends = []
+            for sign in (1, -1):
+                x = centre + sign * radius * math.cos(angle)
+                y = centre + sign * radius * math.sin(angle)
+                ends.append((nearest_even_strip(x), nearest_even_strip(y)))
+            slots[first] = ends[0] + (rng.randint(61000, 0xFFFF),)
+            slots[second] = ends[1] + (rng.randint(61000, 0xFFFF),)
+        for slot in range(PHOTONS):
+            if slots[slot] is None:
+                slots[slot] = (120 + 2 * rng.randrange(8), 120 + 2 * rng.randrange(8),
+                               rng.randint(0, 3000))
+        records = [model.Record(grid_angle(x), grid_angle(y), energy) for x, y, energy in slots]
+        best = [(i, j) for _, i, j, _ in model.best_four(records, 0xFFFF)]
+        if sorted(best) == sorted(matching):
+            return Event(x=list(EVEN_PEAKS), y=list(EVEN_PEAKS),
+                         clusters=[photon_cluster(rng, x, y, energy) for x, y, energy in slots])
+
+
+def nearest_even_strip(angle):
+    strip = round((angle - grid_angle(0)) / GRID_STEP / 2) * 2
+    return min(254, max(0, strip))
+
+
+def products_segment(seed=121, rounds=12):
+    rng = random.Random(seed)
+    config = Config(threshold_x=500, threshold_y=500, window_x=0, window_y=0, mass_ref=0xFFFF)
+    events = [diameter_event(rng, tile) for _ in range(rounds) for tile in range(model.NUM_TILES)]
+    return Segment("products", config, grid_memories(seed), events)
+
+
+# -----------------------------------------------------------------------------
+# Roots at square boundaries
+# -----------------------------------------------------------------------------
+
+# A small mass shows a unit of qt, so qt is placed on either side of a
+# perfect square. Each 64-strip block of a plane is one cell, and the
+# offsets inside a cell give the separations.
+CELL_BASES = [-24576, -8192, 8192, 24576]
+LOWEST_ENERGY = 2650
+
+
+def cell_offsets(rng):
+    offsets = sorted(rng.sample(range(1, 3400), 30))
+    return [0] + offsets + [3400]
+
+
+def cell_memories(seed):
+    rng = random.Random(seed)
+    memories = Memories()
+    offsets = {"x": cell_offsets(rng), "y": cell_offsets(rng)}
+    for strip in range(256):
+        for plane_name, table in (("x", memories.geom_x), ("y", memories.geom_y)):
+            angle = CELL_BASES[strip // 64] + offsets[plane_name][(strip % 64) // 2]
+            table[strip] = rng.randrange(1 << 16) << 16 | (angle & 0xFFFF)
+    memories.gain_lo = [4096 << 16] * 256
+    memories.gain_hi = [4096 << 16] * 256
+    return memories
+
+
+def energies_for(rng, eet, low=0, high=255):
+    """Two energies of at least LOWEST_ENERGY whose product is eet * 256 + low to + high."""
+    for _ in range(2000):
+        first = rng.randint(LOWEST_ENERGY, min(0xFFFF, (eet * 256 + high) // LOWEST_ENERGY))
+        second = -(-(eet * 256 + low) // first)
+        if LOWEST_ENERGY <= second <= 0xFFFF and first * second <= eet * 256 + high:
+            return first, second
+    return None
+
+
+# Each kind sits at a truncation boundary, so that an error in a low bit of
+# ee or r2 carries through eet or r2t, the product and the root.
+ROOT_KINDS = ["square", "energy above", "energy below", "separation above", "separation below"]
+
+
+def square_pair(rng, memories, cell, reference):
+    """Two strips of one cell and two energies that put qt next to a square."""
+    geometry = {"x": memories.geom_x, "y": memories.geom_y}
+    kind = rng.choice(ROOT_KINDS)
+    while True:
+        strips = {}
+        offsets = {}
+        for axis, index in (("x", 0), ("y", 1)):
+            base = 64 * cell[index]
+            strips[axis] = [base + 2 * rng.randrange(32), base + 2 * rng.randrange(32)]
+            ends = [model.signed16(geometry[axis][strip]) for strip in strips[axis]]
+            offsets[axis] = ends[0] - ends[1]
+        dx, dy = offsets["x"], offsets["y"]
+        r2 = dx * dx + dy * dy
+        r2t = r2 >> 9
+        if r2t < 2:
+            continue
+        if kind == "separation above" and r2 % 512 < 480 or kind == "separation below" and r2 % 512 > 31:
+            continue
+        root = rng.randint(reference - 40, reference + 40)
+        square = root * root << 16
+        low, high = 0, 255
+        if kind == "square":
+            step = rng.randrange(16) if rng.random() < 0.7 else rng.randrange(2 * root)
+            qt = root * root - 1 - step if rng.random() < 0.5 else root * root + step
+            eet = -(-(qt << 16) // r2t)
+            if (r2t * eet) >> 16 != qt:
+                continue
+        elif kind == "energy above":
+            eet = -(-square // r2t) - 1
+            low = 224
+        elif kind == "energy below":
+            eet = -(-square // r2t)
+            high = 31
+        elif kind == "separation above":
+            eet = -(-square // (r2t + 1))
+            if r2t * eet >= square:
+                continue
+        else:
+            eet = -(-square // r2t)
+            if (r2t - 1) * eet >= square:
+                continue
+        if not 27400 <= eet < 1 << 24:
+            continue
+        energies = energies_for(rng, eet, low, high)
+        if energies is None:
+            continue
+        return [(strips["x"][end], strips["y"][end], energies[end]) for end in (0, 1)]
+
+
+def root_event(rng, memories, tile, reference):
+    """Four pairs of one tile with qt next to a square, alone in their cells."""
+    cells = [(gx, gy) for gx in range(4) for gy in range(4)]
+    geometry = {"x": memories.geom_x, "y": memories.geom_y}
+    while True:
+        matching = rng.choice(tile_matchings(tile, 4))
+        rng.shuffle(cells)
+        slots = [None] * PHOTONS
+        for cell, (first, second) in zip(cells, matching):
+            slots[first], slots[second] = square_pair(rng, memories, cell, reference)
+        spare_cells = iter(cells[len(matching):])
+        for slot in range(PHOTONS):
+            if slots[slot] is None:
+                cell = next(spare_cells)
+                slots[slot] = (64 * cell[0] + 2 * rng.randrange(32),
+                               64 * cell[1] + 2 * rng.randrange(32),
+                               rng.randint(LOWEST_ENERGY, 0xFFFF))
+        records = [model.Record(model.signed16(geometry["x"][x]), model.signed16(geometry["y"][y]),
+                                energy) for x, y, energy in slots]
+        best = [(i, j) for _, i, j, _ in model.best_four(records, reference)]
+        if sorted(best) == sorted(matching):
+            return Event(x=list(EVEN_PEAKS), y=list(EVEN_PEAKS),
+                         clusters=[photon_cluster(rng, x, y, energy) for x, y, energy in slots])
+
+
+def roots_segment(seed=131, rounds=16):
+    rng = random.Random(seed)
+    reference = 100
+    config = Config(threshold_x=500, threshold_y=500, window_x=0, window_y=0, mass_ref=reference)
+    memories = cell_memories(seed)
+    events = [root_event(rng, memories, tile, reference)
+              for _ in range(rounds) for tile in range(model.NUM_TILES)]
+    return Segment("roots", config, memories, events)
 
 
 # -----------------------------------------------------------------------------
@@ -570,7 +1063,9 @@ def main():
     sequences = [
         [workload_segment("workload", 1, 320, dense=False)],
         [workload_segment("dense", 2, 120, dense=True)],
-        [formats_edges(), formats_ties(), formats_reference_tie(), formats_far_reference()],
+        [formats_edges(), formats_ties(), formats_reference_tie(), formats_far_reference(),
+         window_segment("windows_0", 141, 15, 9), window_segment("windows_1", 142, 9, 15),
+         window_segment("windows_2", 143, 4, 0), window_segment("windows_3", 144, 0, 4)],
         [framing_segment()],
         [mixed_segment("mixed", 71, 120)],
         [mixed_segment("runctl", 81, 120, framing=False, mismatch=False, most_clusters=12)],
@@ -578,6 +1073,8 @@ def main():
         [mixed_segment("reset_post", 92, 24)],
         [continuing_segment("reset_continue", 93, 16, offset=37)],
         [axi_segment()],
+        [boundary_segment()],
+        [one_tile_segment(), products_segment(), roots_segment()],
     ]
     names = ["calibration"] + [segment.name for sequence in sequences for segment in sequence]
     for name in names:

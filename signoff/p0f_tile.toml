@@ -69,4 +69,5 @@ reason = "scan chains are stitched by location after placement"
 top       = "p0f_tile_tb"
 files     = ["tb/p0f_tile_tb.sv"]
 timescale = "1ns/1ps"
-plusargs  = ["+test=random +seed=1", "+test=corners", "+test=reset +seed=2", "+test=sparse +seed=3"]
+plusargs  = ["+test=random +seed=1", "+test=corners", "+test=reset +seed=2", "+test=sparse +seed=3",
+             "+test=near +seed=4", "+test=roots +seed=5"]

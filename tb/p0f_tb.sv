@@ -1601,9 +1601,18 @@ module p0f_tb;
       "dense":         test_workload("dense");
       "formats":       begin
                          power_on();
-                         run_segments('{"formats_0", "formats_1", "formats_2", "formats_3"}, 15);
+                         run_segments('{"formats_0", "formats_1", "formats_2", "formats_3", "windows_0",
+                                        "windows_1", "windows_2", "windows_3"}, 15);
                        end
       "framing":       test_framing();
+      "boundaries":    begin
+                         power_on();
+                         run_segments('{"boundaries"}, 20);
+                       end
+      "pairs":         begin
+                         power_on();
+                         run_segments('{"one_tile", "products", "roots"}, 10);
+                       end
       "stalls":        test_stalls();
       "rst_alone":     test_rst_alone();
       "axi_rst_alone": test_axi_rst_alone();

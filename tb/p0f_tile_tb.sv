@@ -434,6 +434,182 @@ module p0f_tile_tb;
     return masses[$urandom % count];
   endfunction
 
+  // Disjoint pairs of one tile, in random order. With `induced` set, no
+  // other pair of the tile joins two of their photons, so that they are the
+  // only valid pairs when every other slot is empty.
+  function automatic int tile_matching(input int tile, input int count, input bit induced,
+                                       output int first [8], output int second [8]);
+    /*verilator no_inline_task*/
+    int order [PAIR_SLOTS];
+    int taken;
+    int i;
+    int j;
+    int other;
+    int swap;
+    bit used [NUM_PHOTONS];
+    bit clash;
+
+    taken = 0;
+    for (int attempt = 0; attempt < 200 && taken < count; attempt++) begin
+      for (int slot = 0; slot < PAIR_SLOTS; slot++) begin
+        order[slot] = slot;
+      end
+      for (int slot = PAIR_SLOTS - 1; slot > 0; slot--) begin
+        other        = $urandom % (slot + 1);
+        swap         = order[slot];
+        order[slot]  = order[other];
+        order[other] = swap;
+      end
+      for (int slot = 0; slot < NUM_PHOTONS; slot++) begin
+        used[slot] = 1'b0;
+      end
+      taken = 0;
+      for (int slot = 0; slot < PAIR_SLOTS && taken < count; slot++) begin
+        if (tile + NUM_TILES * order[slot] < NUM_PAIRS) begin
+          pair_photons(tile + NUM_TILES * order[slot], i, j);
+          clash = used[i] || used[j];
+          for (int pair = tile; pair < NUM_PAIRS && induced && !clash; pair += NUM_TILES) begin
+            int a;
+            int b;
+            pair_photons(pair, a, b);
+            clash = (used[a] && (b == i || b == j)) || (used[b] && (a == i || a == j));
+          end
+          if (!clash) begin
+            first[taken]  = i;
+            second[taken] = j;
+            used[i]       = 1'b1;
+            used[j]       = 1'b1;
+            taken++;
+          end
+        end
+      end
+    end
+    return taken;
+  endfunction
+
+  // Smallest common energy at which two photons a given distance apart on
+  // the x axis reach a mass
+  function automatic logic [15:0] energy_for_mass(input logic [15:0] mass, input int separation);
+    /*verilator no_inline_task*/
+    photon_t left;
+    photon_t right;
+    int      low;
+    int      high;
+    int      middle;
+
+    low   = 1;
+    high  = 65535;
+    left  = '{1'b1, 16'sd0, 16'sd0, 16'd0};
+    right = '{1'b1, 16'(separation), 16'sd0, 16'd0};
+    while (low < high) begin
+      middle       = (low + high) / 2;
+      left.energy  = 16'(middle);
+      right.energy = 16'(middle);
+      if (pair_mass(left, right) >= mass) begin
+        high = middle;
+      end else begin
+        low = middle + 1;
+      end
+    end
+    return 16'(low);
+  endfunction
+
+  // Five to seven pairs at distances a few units apart around the fourth
+  // place, each in its own square of a coarse grid, so that pairs across
+  // squares are far heavier.
+  function automatic event_t near_event(input int tile, input logic [15:0] reference);
+    /*verilator no_inline_task*/
+    event_t             photons;
+    int                 first [8];
+    int                 second [8];
+    int                 count;
+    int                 square;
+    int                 base;
+    int                 gap;
+    int                 separation;
+    logic [15:0]        mass;
+    logic [15:0]        energy;
+    logic signed [15:0] x;
+    logic signed [15:0] y;
+
+    photons = random_event(0, 16);
+    count   = tile_matching(tile, 5 + $urandom % 3, 1'b0, first, second);
+    base    = $urandom % 300;
+    square  = $urandom % 16;
+    for (int pair = 0; pair < count; pair++) begin
+      gap        = ($urandom % 4 != 0) ? base + $urandom % 16 : base ^ (1 << (4 + $urandom % 5));
+      mass       = ($urandom % 2 == 0) ? reference + 16'(gap) : reference - 16'(gap);
+      separation = 2000 + 250 * ($urandom % 5);
+      energy     = energy_for_mass(mass, separation);
+      square     = (square + 1 + $urandom % 2) % 16;
+      x          = 16'(-24000 + 16000 * (square % 4));
+      y          = 16'(-24000 + 16000 * (square / 4));
+      photons[first[pair]]  = '{1'b1, x, y, energy};
+      photons[second[pair]] = '{1'b1, x + 16'(separation), y, energy};
+    end
+    return photons;
+  endfunction
+
+  // Four pairs that are the only valid pairs of the tile, each with qt just
+  // below or at a perfect square, so that an error of one unit in qt moves
+  // the root. Root and operand sizes span the whole range.
+  function automatic event_t root_event(input int tile);
+    /*verilator no_inline_task*/
+    event_t photons;
+    int     first [8];
+    int     second [8];
+    int     count;
+    int     bits;
+    longint root;
+    longint target;
+    longint separation;
+    longint energy;
+    longint low;
+    longint high;
+    longint dx;
+    longint dy;
+    longint left_energy;
+    longint right_energy;
+
+    photons = random_event(0, 16);
+    count   = tile_matching(tile, 4, 1'b1, first, second);
+    for (int pair = 0; pair < count; pair++) begin
+      forever begin
+        bits       = 1 + $urandom % 16;
+        dx         = longint'($urandom % (1 << bits));
+        dy         = longint'($urandom % (1 << (1 + $urandom % bits)));
+        separation = (dx * dx + dy * dy) >> 9;
+        bits       = 2 + $urandom % 23;
+        energy     = longint'($urandom % (1 << bits)) | (longint'(1) << (bits - 1));
+        if (separation == 0 || energy >= (longint'(1) << 24)) begin
+          continue;
+        end
+        root = floor_sqrt((separation * energy) >> 16);
+        if (root < 1) begin
+          continue;
+        end
+        target = ($urandom % 2 == 0) ? root * root - 1 : root * root;
+        energy = ((target << 16) + separation - 1) / separation;
+        if (energy < 1 || energy >= (longint'(1) << 24) || ((separation * energy) >> 16) != target) begin
+          continue;
+        end
+
+        // Two 16-bit energies whose product, less its low byte, is the target
+        low          = (energy * 256 + 65534) / 65535;
+        high         = 65535;
+        left_energy  = low + longint'($urandom) % (high - low + 1);
+        right_energy = (energy * 256 + left_energy - 1) / left_energy;
+        if (right_energy > 65535 || ((left_energy * right_energy) >> 8) != energy) begin
+          continue;
+        end
+        break;
+      end
+      photons[first[pair]]  = '{1'b1, 16'(-(dx + 1) / 2), 16'(-(dy + 1) / 2), 16'(left_energy)};
+      photons[second[pair]] = '{1'b1, 16'(dx / 2), 16'(dy / 2), 16'(right_energy)};
+    end
+    return photons;
+  endfunction
+
   // ---------------------------------------------------------------------------
   // Runs
   // ---------------------------------------------------------------------------
@@ -530,6 +706,35 @@ module p0f_tile_tb;
       for (int count = 0; count < 24; count++) begin
         add_event(sparse_event($urandom % 5));
       end
+    end
+  endfunction
+
+  // Distances a few units apart, entered in every order around the fourth
+  // place of the list
+  function automatic void plan_near();
+    logic [15:0] reference;
+
+    for (int round = 0; round < 2 * NUM_TILES; round++) begin
+      add_reset(RESET_CYCLES, round % NUM_TILES);
+      reference = 16'(700 + $urandom % 400);
+      add_reference(reference);
+      for (int count = 0; count < 16; count++) begin
+        add_event(near_event(plan_tile, reference));
+      end
+      add_idle(LIST_LATENCY);
+    end
+  endfunction
+
+  // Every root lies next to a square, with the reference at the largest mass
+  // so that the list order follows the masses
+  function automatic void plan_roots();
+    for (int round = 0; round < NUM_TILES; round++) begin
+      add_reset(RESET_CYCLES, round);
+      add_reference(16'hffff);
+      for (int count = 0; count < 32; count++) begin
+        add_event(root_event(plan_tile));
+      end
+      add_idle(LIST_LATENCY);
     end
   endfunction
 
@@ -680,6 +885,8 @@ module p0f_tile_tb;
       "corners": plan_corners();
       "reset":   plan_reset();
       "sparse":  plan_sparse();
+      "near":    plan_near();
+      "roots":   plan_roots();
       default:   report($sformatf("unknown test %s", test));
     endcase
     add_idle(LIST_LATENCY);
