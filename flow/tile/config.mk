@@ -93,3 +93,44 @@ export SCAN_PIN_EDGE          = south
 # ----------------------------------------------------------------------------
 export PLACE_DENSITY          = 0.70
 export PLACE_PAD              = 0
+
+# ----------------------------------------------------------------------------
+# Cloning
+# ----------------------------------------------------------------------------
+export CLONE_FANOUT           = 24
+export CLONE_MAX_COPIES       = 8
+export CLONE_INVERTER         = INVx2_ASAP7_75t_L
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+export CTS_BUFFERS            = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_ROOT_BUFFER        = BUFx12_ASAP7_75t_L
+export CTS_CLUSTER_SIZE       = 20
+export CTS_CLUSTER_DIAMETER   = 30
+export CLOCK_WIRE_LAYER       = M5
+
+# Margins for repair after the tree, at global route and in the ECO. Setup
+# and hold are in ps. The slew and load margins are in percent of the
+# Liberty limits.
+export SETUP_MARGIN           = 80
+export HOLD_MARGIN            = 8
+export SLEW_MARGIN            = 20
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+export LAYER_ADJUSTMENTS      = M2 0.50 M3 0.40 M4 0.20 M5 0.15 M6 0.15
+export ROUTE_ITERATIONS       = 50
+export ROUTE_THREADS          = 8
+
+# ----------------------------------------------------------------------------
+# Finish
+# ----------------------------------------------------------------------------
+export FILL_MASTERS           = $(filter-out DECAP%,$(FILL_CELLS))
+
+# ----------------------------------------------------------------------------
+# Final report
+# ----------------------------------------------------------------------------
+export STAGE_SPREAD_LIMIT     = 150
+export SLVT_SHARE_LIMIT       = 32

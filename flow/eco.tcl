@@ -1,0 +1,138 @@
+# ============================================================================
+# eco.tcl: last hold and slew fixes on the routed tile
+# ============================================================================
+
+source $::env(FLOW_DIR)/common.tcl
+
+read_stage 6_final
+set ::clock_tree_built 1
+read_constraints
+set_layers
+set_max_fanout $::env(CLONE_FANOUT) [current_design]
+set block [ord::get_db_block]
+set ps 1e12
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+set spef $reports_dir/6_2_eco_start.spef
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+read_spef -corner ss $spef
+read_spef -corner ff $spef
+
+proc electrical_violations {} {
+  set count 0
+  foreach kind {-max_slew -max_capacitance -max_fanout} {
+    tee -quiet -variable log [list report_check_types $kind -violators]
+    incr count [regexp -all -line {\(VIOLATED\)} $log]
+  }
+  return $count
+}
+
+proc timing_lines {title} {
+  set text "$title\n"
+  append text [format "%-28s %10.1f ps\n" "setup worst slack, ss" [expr {[sta::worst_slack_scene ss max] * 1e12}]]
+  append text [format "%-28s %10.1f ps\n" "hold worst slack, ff" [expr {[sta::worst_slack_scene ff min] * 1e12}]]
+  append text [format "%-28s %10.1f ps\n" "hold TNS, ff" [expr {[sta::total_negative_slack_scene_cmd ff min] * 1e12}]]
+  append text [format "%-28s %10d\n" "slew, load, fanout misses" [electrical_violations]]
+  return $text
+}
+
+set text "[timing_lines "Start, extracted parasitics, flow constraints"]\n"
+
+# ----------------------------------------------------------------------------
+# Connections before the fixes
+# ----------------------------------------------------------------------------
+# A net counts as changed when its pins, or their cells' places, differ
+# after the fixes.
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation][$inst getOrient]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+set signatures [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set signatures [$net getName] [net_signature $net]
+  }
+}
+set cells_before [llength [$block getInsts]]
+
+# ----------------------------------------------------------------------------
+# Fixes
+# ----------------------------------------------------------------------------
+# Cells are not mirrored here, because every mirrored cell would cost its
+# nets their wires.
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+global_route -end_incremental
+
+set touched 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $signatures $name] || [dict get $signatures $name] ne [net_signature $net]} {
+    incr touched
+  }
+}
+append text [format "%-28s %10d\n" "cells added" [expr {[llength [$block getInsts]] - $cells_before}]]
+append text [format "%-28s %10d\n" "nets changed" $touched]
+
+# ----------------------------------------------------------------------------
+# Route
+# ----------------------------------------------------------------------------
+# The router of a fresh session does not take up a block in which only the
+# changed nets have lost their wires: it left 3,070 nets open here. Every
+# signal wire is destroyed instead, and the block is routed again on its
+# guides, which global routing has brought up to date.
+if {$touched} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set_thread_count $::env(ROUTE_THREADS)
+  tee -variable route_log [list detailed_route \
+    -output_drc $reports_dir/6_2_eco_drc.rpt \
+    -verbose 1]
+  set_thread_count $::env(THREADS)
+  set counts [regexp -all -inline -line {Number of violations = \d+} $route_log]
+  regexp {\d+} [lindex $counts end] violations
+  append text [format "%-28s %10s\n" "router violations" $violations]
+}
+
+# ----------------------------------------------------------------------------
+# Fill and write
+# ----------------------------------------------------------------------------
+filler_placement $::env(FILL_MASTERS)
+check_placement -verbose
+global_connect
+
+write_stage 6_1_eco
+write_def $build_dir/6_1_eco.def
+write_verilog -remove_cells [concat $::env(FILL_MASTERS) $::env(TAP_CELL_NAME)] $build_dir/6_1_eco.v
+
+# ----------------------------------------------------------------------------
+# Report
+# ----------------------------------------------------------------------------
+# Extracted afresh from the new wires, after the database is written.
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+read_spef -corner ss $spef
+read_spef -corner ff $spef
+append text "\n[timing_lines "End, extracted parasitics, flow constraints"]"
+append text "\n[format_cell_summary [cell_summary]]"
+write_report 6_2_eco.rpt $text

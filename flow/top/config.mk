@@ -1,0 +1,192 @@
+# ============================================================================
+# config.mk: pion finder top build settings
+# ============================================================================
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+TILE_VIEWS   := $(PROJECT_ROOT)/build/tile/views
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+export DESIGN_NAME            = p0f_top
+export DESIGN_NICKNAME        = p0f_top
+export PLATFORM               = asap7
+
+export VERILOG_FILES          = $(PROJECT_ROOT)/rtl/p0f_pkg.sv \
+                                $(filter-out %/p0f_pkg.sv,$(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv)))
+
+export SDC_FILE               = $(PROJECT_ROOT)/constraints/p0f_top.func.sdc
+export SDC_SHIFT_FILE         = $(PROJECT_ROOT)/constraints/p0f_top.shift.sdc
+
+export LEVEL_TCL              = $(PROJECT_ROOT)/flow/top_common.tcl
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+# The tile and the SRAMs are cells from their Liberty and LEF, so synthesis
+# keeps them as black boxes. The tile's RTL only gives its port list.
+SRAM_MASTERS                  = fakeram7_256x32 fakeram7_128x64
+
+export BLOCK_LEF_FILES        = $(TILE_VIEWS)/p0f_tile.lef
+export BLOCK_SLOW_LIB_FILES   = $(TILE_VIEWS)/p0f_tile_ss.lib
+export BLOCK_FAST_LIB_FILES   = $(TILE_VIEWS)/p0f_tile_ff.lib
+
+export ADDITIONAL_LEFS        = $(BLOCK_LEF_FILES) \
+                                $(foreach sram,$(SRAM_MASTERS),$(FLOW_HOME)/platforms/asap7/lef/$(sram).lef)
+export ADDITIONAL_LIBS        = $(BLOCK_SLOW_LIB_FILES) \
+                                $(foreach sram,$(SRAM_MASTERS),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(sram).lib)
+export MACRO_LIB_FILES        = $(foreach sram,$(SRAM_MASTERS),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(sram).lib)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+# As for the tile. Immediate assertions are dropped by the slang front end
+# (--ignore-assertions) and any left by chformal -remove in the ORFS script.
+export SYNTH_HDL_FRONTEND     = slang
+export CORNER                 = WC
+export ASAP7_USE_VT           = LVT RVT SLVT
+export ABC_CLOCK_PERIOD_IN_PS = 941
+export ADDER_MAP_FILE         =
+export SYNTH_ARGS             = -noabc
+export ABC_AREA               = 0
+export DONT_USE_EXTRA         = DFFHQx4_ASAP7_75t_*
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+FLOORPLAN_SCRIPT              = top_floorplan
+LEVEL_FLOORPLAN_VARS          = COLUMN_PITCH BAND_HEIGHT SRAM_HALO SRAM_ORDER TILE_ROWS \
+                                PDN_M6_WIDTH PDN_M6_SPACING PDN_M6_PITCH \
+                                PDN_M7_WIDTH PDN_M7_SPACING PDN_M7_PITCH \
+                                PINS_CHANNELS PINS_TILES PIN_GUARD
+
+export CORE_MARGIN            = 1.08
+export ROW_PAIR_HEIGHT        = 0.54
+export WIDTH_GRID             = 0.432
+export TAP_DISTANCE           = 25
+
+# Tiles west to east, the lower row mirrored about the x axis. The columns
+# repeat at seven M7 strap pitches, so that every tile meets the same
+# straps, and the channel between two tiles takes what the tile leaves.
+export TILE_ROWS              = {u_tile_0 u_tile_1 u_tile_2 u_tile_3} \
+                                {u_tile_4 u_tile_5 u_tile_6 u_tile_7}
+export COLUMN_PITCH           = 72.576
+export BAND_HEIGHT            = 48.06
+
+# SRAMs from west to east: wrapper instance, orientation, band half and the
+# centre's place along the band as a fraction of its length. A 256x32 SRAM
+# leaves only M6 to cross it, so the four stand together east of the front
+# end, where the fewest nets cross: the peak maps (512 bits) stay west with
+# the matcher that reads them. Each pair faces a pocket of cells between
+# its two SRAMs, the calibration SRAMs face west toward the matcher and the
+# event buffers east toward the broadcaster. The 128x64 SRAMs take half the
+# band's height each and are staggered, so that they form no wall.
+export SRAM_ORDER             = {u_front.u_cluster.u_clus_buf   R0 lower 0.300} \
+                                {u_front.u_geom_x               MY both  0.400} \
+                                {u_front.u_geom_y               R0 both  0.474} \
+                                {u_front.u_gain_lo              MY both  0.510} \
+                                {u_front.u_gain_hi              R0 both  0.584} \
+                                {u_broadcaster.u_evbuf_a        MY upper 0.640} \
+                                {u_broadcaster.u_evbuf_b        MY lower 0.720}
+export SRAM_HALO              = 2.16
+
+export MIN_ROUTING_LAYER      = M2
+export MAX_ROUTING_LAYER      = M7
+export MIN_CLK_ROUTING_LAYER  = M4
+export ROUTING_ADJUSTMENT     = 0.25
+
+# West and east ports lie within the band's height, in list order from
+# north to south.
+export PINS_WEST              = strip_x_valid strip_x_ready strip_x_last strip_x_data* \
+                                strip_y_valid strip_y_ready strip_y_last strip_y_data* \
+                                clus_valid clus_ready clus_data*
+export PINS_EAST              = trig_valid trig_word*
+export PIN_LAYERS_H           = M4 M6
+export PIN_DEPTH              = 0.192
+export PIN_GUARD              = 0.2
+
+# South ports by span. The channels take theirs on the first layer. The
+# lower tiles take the scan ports of their column and the AXI4-Lite data
+# buses on the second, the only layer that crosses a tile.
+export PIN_LAYERS_V           = M5 M7
+export PINS_CHANNELS          = {axi_awaddr* axi_awvalid axi_awready axi_wstrb* axi_wvalid \
+                                 axi_wready axi_bresp* axi_bvalid axi_bready \
+                                 scan_in[64:68] scan_out[64:68]} \
+                                {rst_n clk axi_clk axi_rst_n scan_en} \
+                                {axi_araddr* axi_arvalid axi_arready axi_rresp* axi_rvalid \
+                                 axi_rready scan_in[69:73] scan_out[69:73]}
+export PINS_TILES             = {scan_in[0:7] scan_out[0:7] scan_in[32:39] scan_out[32:39]} \
+                                {scan_in[8:15] scan_out[8:15] scan_in[40:47] scan_out[40:47] \
+                                 axi_wdata*} \
+                                {axi_rdata* \
+                                 scan_in[16:23] scan_out[16:23] scan_in[48:55] scan_out[48:55]} \
+                                {scan_in[24:31] scan_out[24:31] scan_in[56:63] scan_out[56:63]}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+# Upright straps repeat with the tile columns: M5 14 times, M7 7 times and
+# M9 3 times a column, each with a pair centred in every channel. M6 and M8
+# are centred on the band.
+PDN_SCRIPT                    = top_pdn
+LEVEL_PDN_VARS                = PDN_M7_WIDTH PDN_M7_SPACING PDN_M7_PITCH \
+                                PDN_M8_WIDTH PDN_M8_SPACING PDN_M8_PITCH \
+                                PDN_M9_WIDTH PDN_M9_SPACING PDN_M9_PITCH \
+                                PDN_SRAM_M5_WIDTH PDN_SRAM_M5_PITCH
+
+export PDN_RAIL_WIDTH         = 0.018
+export PDN_M5_WIDTH           = 0.12
+export PDN_M5_SPACING         = 0.072
+export PDN_M5_PITCH           = 5.184
+export PDN_M6_WIDTH           = 0.288
+export PDN_M6_SPACING         = 0.096
+export PDN_M6_PITCH           = 5.4
+export PDN_M7_WIDTH           = 0.544
+export PDN_M7_SPACING         = 0.256
+export PDN_M7_PITCH           = 10.368
+export PDN_M8_WIDTH           = 1.6
+export PDN_M8_SPACING         = 0.8
+export PDN_M8_PITCH           = 24.192
+export PDN_M9_WIDTH           = 1.6
+export PDN_M9_SPACING         = 0.8
+export PDN_M9_PITCH           = 24.192
+export PDN_SRAM_M5_WIDTH      = 0.12
+export PDN_SRAM_M5_PITCH      = 1.8
+export PDN_PIN_LAYER          = M9
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+SCAN_STITCH_SCRIPT            = top_scan_stitch
+LEVEL_SCAN_VARS               = SCAN_FIRST_CHAIN SCAN_CLOCK_CHAINS
+
+export SCAN_ENABLE_PORT       = scan_en
+export SCAN_IN_PORT           = scan_in
+export SCAN_OUT_PORT          = scan_out
+export SCAN_CHAINS            = 10
+export SCAN_FIRST_CHAIN       = 64
+export SCAN_MAX_LENGTH        = 512
+
+# Chains of the top's own flops by clock, in port order
+export SCAN_CLOCK_CHAINS      = clk 9 axi_clk 1
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+GLOBAL_PLACE_SCRIPT           = top_global_place
+DETAIL_PLACE_SCRIPT           = top_detail_place
+
+export PLACE_DENSITY          = 0.60
+export PLACE_PAD              = 0
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+REPORT_SCRIPT                 = top_report
+LEVEL_REPORT_VARS             = BLOCK_POWER_MW IR_BUMP_PITCH IR_BUMP_SIZE
+
+# Power of each block for the grid drop estimate: the tile's from its own
+# placed report (fast corner, activity 0.5), 3 mW for each SRAM.
+export BLOCK_POWER_MW         = p0f_tile 23.2 fakeram7_256x32 3.0 fakeram7_128x64 3.0
+export IR_BUMP_PITCH          = 50
+export IR_BUMP_SIZE           = 10
