@@ -49,9 +49,9 @@ block's registers, as listed in the interface document, section 1.1.
 4 Scan
 ======
 
-The block has 74 scan chains, each of at most 512 flops on one clock. Chains 0
-to 63 run through the tiles, chains 64 to 72 through the top's ``clk``
-registers and chain 73 through its ``axi_clk`` registers. Every scan flop is an
+The block has 76 scan chains, each of at most 512 flops on one clock. Chains 0
+to 63 run through the tiles, chains 64 to 74 through the top's ``clk``
+registers and chain 75 through its ``axi_clk`` registers. Every scan flop is an
 SDFH, whose only output is QN, so each chain inverts at every flop. The order of
 each chain is written by the flow to build/LEVEL/scan_chains.txt.
 

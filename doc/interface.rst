@@ -36,8 +36,8 @@ trig_word[127:0]           out   clk        375 ps   trigger word
 axi_aw*, axi_w*, axi_b*    .     axi_clk    940 ps   AXI4-Lite write channels
 axi_ar*, axi_r*            .     axi_clk    940 ps   AXI4-Lite read channels
 scan_en                    in    clk        470 ps   0 in func, 1 in shift
-scan_in[73:0]              in    clk        470 ps   scan chain inputs
-scan_out[73:0]             out   clk        470 ps   scan chain outputs
+scan_in[75:0]              in    clk        470 ps   scan chain inputs
+scan_out[75:0]             out   clk        470 ps   scan chain outputs
 =========================  ====  =========  =======  ==========================
 
 In shift mode every port has a budget of 5 ns. ``axi_wstrb`` must be 4'hF for
@@ -55,8 +55,8 @@ buffer then holds it. ``trig_valid`` has no backpressure: a trigger word is on
 ``trig_word`` is all zeros in every other cycle.
 
 Scan chain k of the top is ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 63
-run through the tiles (tile t holds chains 8t to 8t+7), chains 64 to 72 through
-the top's own ``clk`` registers and chain 73 through its ``axi_clk``
+run through the tiles (tile t holds chains 8t to 8t+7), chains 64 to 74 through
+the top's own ``clk`` registers and chain 75 through its ``axi_clk``
 registers. Each chain inverts at every flop.
 
 2 Register map

@@ -124,7 +124,7 @@ the periods above. In ``shift``, ``scan_en`` is 1, and ``clk`` and ``axi_clk``
 run in phase at 10 ns (100 MHz). Scan is full. Every flip-flop is an ASAP7
 scan flop (SDFH, whose only output is QN, so chains invert at every flop), in
 chains of at most 512 flops, each chain on one clock. Each tile has 8 chains on
-``clk``. The top has 10 chains of its own, 9 on ``clk`` and 1 on ``axi_clk``.
+``clk``. The top has 12 chains of its own, 11 on ``clk`` and 1 on ``axi_clk``.
 Clock gates are the kit's integrated clock gate behind the wrapper
 ``p0f_clock_gate``, with the test enable driven by ``scan_en`` so that shift
 passes every edge. There is no asynchronous reset, no latch and no

@@ -71,7 +71,7 @@ package p0f_pkg;
   // Scan
   // ---------------------------------------------------------------------------
   localparam int TILE_SCAN_CHAINS = 8;
-  localparam int TOP_SCAN_CHAINS  = 10;
+  localparam int TOP_SCAN_CHAINS  = 12;
   localparam int SCAN_CHAINS      = NUM_TILES * TILE_SCAN_CHAINS + TOP_SCAN_CHAINS;
 
   // ---------------------------------------------------------------------------

@@ -111,10 +111,10 @@ export PIN_GUARD              = 0.2
 export PIN_LAYERS_V           = M5 M7
 export PINS_CHANNELS          = {axi_awaddr* axi_awvalid axi_awready axi_wstrb* axi_wvalid \
                                  axi_wready axi_bresp* axi_bvalid axi_bready \
-                                 scan_in[64:68] scan_out[64:68]} \
+                                 scan_in[64:69] scan_out[64:69]} \
                                 {rst_n clk axi_clk axi_rst_n scan_en} \
                                 {axi_araddr* axi_arvalid axi_arready axi_rresp* axi_rvalid \
-                                 axi_rready scan_in[69:73] scan_out[69:73]}
+                                 axi_rready scan_in[70:75] scan_out[70:75]}
 export PINS_TILES             = {scan_in[0:7] scan_out[0:7] scan_in[32:39] scan_out[32:39]} \
                                 {scan_in[8:15] scan_out[8:15] scan_in[40:47] scan_out[40:47] \
                                  axi_wdata*} \
@@ -132,7 +132,7 @@ PDN_SCRIPT                    = top_pdn
 LEVEL_PDN_VARS                = PDN_M7_WIDTH PDN_M7_SPACING PDN_M7_PITCH \
                                 PDN_M8_WIDTH PDN_M8_SPACING PDN_M8_PITCH \
                                 PDN_M9_WIDTH PDN_M9_SPACING PDN_M9_PITCH \
-                                PDN_SRAM_M5_WIDTH PDN_SRAM_M5_PITCH
+                                PDN_SRAM_M5_WIDTH PDN_SRAM_M5_PITCH SRAM_HALO ROW_PAIR_HEIGHT
 
 export PDN_RAIL_WIDTH         = 0.018
 export PDN_M5_WIDTH           = 0.12
@@ -163,12 +163,12 @@ LEVEL_SCAN_VARS               = SCAN_FIRST_CHAIN SCAN_CLOCK_CHAINS
 export SCAN_ENABLE_PORT       = scan_en
 export SCAN_IN_PORT           = scan_in
 export SCAN_OUT_PORT          = scan_out
-export SCAN_CHAINS            = 10
+export SCAN_CHAINS            = 12
 export SCAN_FIRST_CHAIN       = 64
 export SCAN_MAX_LENGTH        = 512
 
 # Chains of the top's own flops by clock, in port order
-export SCAN_CLOCK_CHAINS      = clk 9 axi_clk 1
+export SCAN_CLOCK_CHAINS      = clk 11 axi_clk 1
 
 # ----------------------------------------------------------------------------
 # Placement
