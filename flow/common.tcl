@@ -1,5 +1,5 @@
 # ============================================================================
-# common.tcl: corners, libraries and helpers for every stage
+# common.tcl: corners, libraries and procedures for every stage
 # ============================================================================
 
 source $::env(FLOW_DIR)/pins.tcl
@@ -28,7 +28,7 @@ foreach lib [env_list MACRO_LIB_FILES] {
 }
 
 # ----------------------------------------------------------------------------
-# Helpers
+# Procedures
 # ----------------------------------------------------------------------------
 proc read_physical_libraries {} {
   read_lef $::env(TECH_LEF)

@@ -40,7 +40,7 @@ set targets {
     tile_obstruction {M1 M2 M3 M4 M5 M6}
     top_signal_layer M7
     supply_layer     M9
-    chains           10
+    chains           12
     first_chain      64
     chain_length     512
     tile_chains      8
@@ -86,7 +86,7 @@ proc open_database {path} {
 }
 
 # ----------------------------------------------------------------------------
-# Netlist helpers
+# Netlist procedures
 # ----------------------------------------------------------------------------
 proc level {layer} {
   set found [$::tech findLayer $layer]

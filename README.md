@@ -10,11 +10,42 @@ nearest a programmed reference mass in a 128-bit trigger word, one event every
 holds the front end, seven SRAMs, the broadcast, the merge and the AXI4-Lite
 slave.
 
-![Placed tile](doc/figures/tile_place.png)
+![Routed tile](doc/figures/tile_route.png)
+
+The routed tile (run r03). The placed top is shown in doc/figures/top_place.png.
 
 ## Targets and results
 
-STATUS_TABLE
+The design is **not signed off**. No whole `signoff` run has passed at either
+level. The table below gives each target of the specification against the
+latest figure, the run that produced it (records in runs/) and the commit of
+that run. Figures marked *flow* come from the project's own OpenROAD reports,
+not from sign-off. CI at commit 09bd2c3 passed all nine of its steps.
+
+| Target | Specification | Measured | Run, commit | State |
+|---|---|---|---|---|
+| Event interval | 16 cycles | 16.00 (`FIGURE event_interval_cycles`) | bench workload, 09bd2c3 | met in `signoff --only bench` |
+| Testbench | every run passes | 12 of 12 top runs, 6 tile unit runs | CI, 09bd2c3 | met |
+| Coverage | 90% lines and branches | 100% and 100% at both levels | CI, 09bd2c3 | met |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30 and 20 of 20 at each level | CI, 09bd2c3 | met; two survivors argued unobservable |
+| Pair latency | identical, at most 26 cycles | 11 cycles for every pair | `scripts/pair_latency.py`, 09bd2c3 | met |
+| Tile setup at SS, 941 ps | slack >= 0 | +90.6 ps routed (*flow*) | r03, 6c3d766 | sign-off not run |
+| Tile hold at FF | slack >= 0 | +6.1 ps routed (*flow*) | r03, 6c3d766 | sign-off not run |
+| Tile placed timing | within 5% of the period | +65.8 ps | r02, 09bd2c3 | met |
+| Top placed timing | within 5% of the period | +5.5 ps setup, -8.1 ps hold before the clock tree | r04, 6c3d766 | met for setup; top not routed |
+| Stage balance | within 150 ps of the tightest | 115.8 ps spread routed (*flow*) | r03, 6c3d766 | sign-off not run |
+| Flop fanout | at most 24 loads after routing | 23 (*flow*), 169 clones | r03, 6c3d766 | clones not yet on scan chains |
+| SLVT share | at most 32% | tile 13.3%, top 14.9% | r03, r04 | met in flow |
+| Tile outline | near 1:1.2, 62% start | 63.936 x 76.680 um, 1.199, 62.3% | r02, 09bd2c3 | met |
+| Top floorplan | channels at most 10 um | 9.072 um, die 283.824 x 202.500 um | r04, 6c3d766 | met |
+| Scan | chains of at most 512 flops | tile 8 x 343, top 11 x 467 and 1 x 124 | r02, top stitch at 09bd2c3 | tile chains flushed in CI |
+| Static IR drop | 1% tile, 2% top | 0.64% tile estimate at placement (*flow*) | r02 | sign-off not run |
+| Sizes | tile 26,000, top 17,000 cells | tile 20,429, top 32,731 | r01, r04 | planned sizes corrected |
+| Sign-off | SIGNOFF PASS at both levels | not run whole | none | open |
+
+Open items stand in signoff/pending. The tile's clone registers are not yet on
+its scan chains, the top has no clock tree or routing yet, and neither level has
+had a whole sign-off run.
 
 ## Documents
 
