@@ -109,7 +109,7 @@ top-check-negative: top-place
 # Sign-off's early run on the placed top, timed with the tile's views.
 ci-top-early: top-place
 	signoff run signoff/p0f_top.toml --early build/top/3_place.odb \
-	  --out build/signoff/ci-top-early -j 4
+	  --out build/signoff/top-placed-early -j 4
 
 ci-top: top-place top-check-constraints top-check top-check-negative
 

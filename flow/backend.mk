@@ -52,11 +52,12 @@ finish_vars  = FILL_MASTERS GDS_FILES
 
 eco_files = $(BUILD_DIR)/6_final.odb $(COMMON_TCL) $(FLOW_DIR)/$(ECO_SCRIPT).tcl \
             $(SDC_FILE) $(BLOCK_LIB_FILES) $(KLAYOUT_TECH_FILE)
-eco_vars  = $(BACKEND_VARS) CLONE_FANOUT HOLD_MARGIN SLEW_MARGIN ROUTE_THREADS FILL_MASTERS GDS_FILES RCX_RULES
+eco_vars  = $(BACKEND_VARS) CLONE_FANOUT HOLD_MARGIN SLEW_MARGIN ROUTE_THREADS FILL_MASTERS \
+            GDS_FILES RCX_RULES
 
 final_report_files = $(BUILD_DIR)/$(FINAL_STAGE).odb $(COMMON_TCL) \
-                     $(FLOW_DIR)/$(FINAL_REPORT_SCRIPT).tcl $(SDC_FILE) $(SDC_SHIFT_FILE)
-final_report_vars  = FINAL_STAGE CLONE_FANOUT STAGE_SPREAD_LIMIT SLVT_SHARE_LIMIT
+                     $(FLOW_DIR)/$(FINAL_REPORT_SCRIPT).tcl $(SDC_FILE)
+final_report_vars  = FINAL_STAGE CLONE_FANOUT STAGE_SPREAD_LIMIT SLVT_SHARE_LIMIT RCX_RULES
 
 spef_files = $(BUILD_DIR)/$(FINAL_STAGE).odb $(COMMON_TCL) $(FLOW_DIR)/$(SPEF_SCRIPT).tcl
 spef_vars  = FINAL_STAGE RCX_RULES
@@ -173,9 +174,11 @@ $(HANDOFF_FILES):
 	@mkdir -p $(HANDOFF)
 	cp $< $@
 
-# Once a level's views come from its routed database, they are gathered
-# with the rest of its hand-off.
+# Once a level's views come from its routed database, they are timed with
+# its extracted parasitics and gathered with the rest of its hand-off.
 ifneq ($(VIEW_SOURCE),3_place)
+views_files += $(BUILD_DIR)/$(FINAL_STAGE).spef
+$(VIEWS)/views.sha: $(BUILD_DIR)/$(FINAL_STAGE).spef
 views: $(HANDOFF_FILES)
 endif
 

@@ -168,7 +168,7 @@ foreach candidate $candidates {
   set count [expr {min(int(ceil(double($loads) / $limit)), $most_copies)}]
   lappend before [list $name $loads [pin_slack "$name/QN" max] [pin_slack "$name/QN" min]]
 
-  # Scan input of the next flop in the chain stays on the original.
+  # The next flop's scan input stays on the original.
   set chain_leaves {}
   set free_leaves {}
   foreach leaf $leaves {
@@ -179,7 +179,7 @@ foreach candidate $candidates {
     }
   }
 
-  # Take the tree apart.
+  # Take the tree apart
   foreach leaf $leaves {
     [lindex $leaf 0] disconnect
   }

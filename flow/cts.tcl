@@ -9,8 +9,8 @@ read_constraints
 set_layers
 set_max_fanout $::env(CLONE_FANOUT) [current_design]
 
-# The platform estimates clock wires at 51 ohm/um, which is the lower layers.
-# The tree's trunks run on M5 at about 19.
+# Clock wires are estimated as M5 (about 19 ohm/um) in place of the
+# platform's 51 ohm/um of the lower layers, since the tree routes high.
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 estimate_parasitics -placement
 
@@ -40,11 +40,17 @@ estimate_parasitics -placement
 detailed_placement
 estimate_parasitics -placement
 
-set text "Clock tree before repair\n"
-tee -quiet -variable latency {report_clock_latency -digits 1}
-append text "$latency\n"
-tee -quiet -variable skew {report_clock_skew -digits 1}
-append text "$skew\n"
+proc tree_lines {title} {
+  set text ""
+  foreach scene {ss ff} {
+    tee -quiet -variable latency [list report_clock_latency -scenes $scene -digits 1]
+    tee -quiet -variable skew [list report_clock_skew -scenes $scene -digits 1]
+    append text "$title, $scene\n$latency\n$skew\n"
+  }
+  return $text
+}
+
+set text [tree_lines "Clock tree before repair"]
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -74,11 +80,7 @@ append text [format "%-28s %10.1f ps\n" "setup worst slack, ss" [expr {[sta::wor
 append text [format "%-28s %10.1f ps\n" "hold worst slack, ff" [expr {[sta::worst_slack_scene ff min] * $ps}]]
 append text [format "%-28s %10.1f ps\n" "setup TNS, ss" [expr {[sta::total_negative_slack_scene_cmd ss max] * $ps}]]
 append text [format "%-28s %10.1f ps\n" "hold TNS, ff" [expr {[sta::total_negative_slack_scene_cmd ff min] * $ps}]]
-append text "\nClock tree after repair\n"
-tee -quiet -variable latency {report_clock_latency -digits 1}
-append text "$latency\n"
-tee -quiet -variable skew {report_clock_skew -digits 1}
-append text "$skew\n"
+append text "\n[tree_lines "Clock tree after repair"]"
 append text "\n[format_cell_summary [cell_summary]]"
 write_report 4_2_cts.rpt $text
 

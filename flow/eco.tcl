@@ -64,7 +64,6 @@ foreach net [$block getNets] {
     dict set signatures [$net getName] [net_signature $net]
   }
 }
-set cells_before [llength [$block getInsts]]
 
 # ----------------------------------------------------------------------------
 # Fixes
@@ -72,6 +71,7 @@ set cells_before [llength [$block getInsts]]
 # Cells are not mirrored here, because every mirrored cell would cost its
 # nets their wires.
 remove_fillers
+set cells_before [llength [$block getInsts]]
 global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)

@@ -12,8 +12,8 @@ set ps 1e12
 set failures 0
 set name [expr {[info exists ::env(REPORT_NAME)] ? $::env(REPORT_NAME) : "6_report"}]
 
-# The extracted parasitics are read once for each corner. A single read
-# left the fast corner's hold some picoseconds off sign-off's.
+# The extracted parasitics are read once for each corner, so that hold at
+# the fast corner is the one that sign-off reads.
 set spef $reports_dir/$name.spef
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $spef

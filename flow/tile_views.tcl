@@ -34,8 +34,11 @@ if {$view eq "lef"} {
 # Timing model
 # ----------------------------------------------------------------------------
 # One corner a session, because with several corners loaded every model
-# takes the slow clock-to-output. The block has no clock tree yet, so these
-# are ideal-clock placement views: the clock pin carries no insertion delay.
+# takes the slow clock-to-output. A placed source has no clock tree, so its
+# views are ideal-clock placement views. A routed one is timed with its clock
+# tree propagated and with its extracted parasitics.
+set routed [expr {$::env(VIEW_SOURCE) ne "3_place"}]
+
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 set libraries [dict get {ss WC_NLDM_LIB_FILES tt TC_NLDM_LIB_FILES ff BC_NLDM_LIB_FILES} $view]
 foreach lib $::env($libraries) {
@@ -53,9 +56,14 @@ set file [open $views_dir/$design.views.sdc w]
 puts -nonewline $file $constraints
 close $file
 
+set ::clock_tree_built $routed
 read_sdc $views_dir/$design.views.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {$routed} {
+  read_spef $::env(BUILD_DIR)/$::env(FINAL_STAGE).spef
+} else {
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name ${design}_$view -cell_name $design \
   $views_dir/${design}_$view.lib

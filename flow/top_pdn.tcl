@@ -63,7 +63,10 @@ add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
 # SRAMs
 # ----------------------------------------------------------------------------
 # Their supply stripes run along M4. Fine M5 straps over each SRAM cross
-# them and reach the band's M6 straps.
+# them and reach the band's M6 straps. The grid's halo is one row pair
+# short of the SRAM keep-out, so that the band's M5 straps still reach the
+# last rail beside it: with equal halos that rail lost its vias and dropped
+# 37 mV.
 set sram_masters {}
 foreach inst [$block getInsts] {
   if {[is_block $inst] && ![is_tile $inst]} {
@@ -71,7 +74,7 @@ foreach inst [$block getInsts] {
   }
 }
 define_pdn_grid -name srams -macro -cells [lsort -unique $sram_masters] \
-  -halo [lrepeat 4 $::env(SRAM_HALO)]
+  -halo [lrepeat 4 [expr {$::env(SRAM_HALO) - $::env(ROW_PAIR_HEIGHT)}]]
 add_pdn_stripe -grid srams -layer M5 \
   -width   $::env(PDN_SRAM_M5_WIDTH) \
   -pitch   $::env(PDN_SRAM_M5_PITCH) \

@@ -204,6 +204,14 @@ append text "\nGrid drop estimate, the top's grid\n$drop_text"
 write_report 3_place_timing.rpt $text
 
 # ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+# Drawn before global routing and without the supply nets, whose straps
+# would hide the cells.
+save_image -resolution 0.1 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $reports_dir/3_place.png
+
+# ----------------------------------------------------------------------------
 # Congestion
 # ----------------------------------------------------------------------------
 # The stage's make rule copies the router's final congestion table out of
@@ -217,9 +225,12 @@ odb::dbObstruction_create $block [[[ord::get_db] getTech] findLayer M8] \
   [$die xMin] [$die yMin] [$die xMax] [$die yMax]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-M8
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-M8
-global_route -allow_congestion -congestion_iterations 30 -verbose
 
-# ----------------------------------------------------------------------------
-# Picture
-# ----------------------------------------------------------------------------
-save_image -resolution 0.1 $reports_dir/3_place.png
+# The router's extra iterations have stopped on an overflowing edge counter
+# (GRT-0229, usage 65535). The table then comes from one pass without them.
+if {[catch {global_route -allow_congestion -congestion_iterations 10 -verbose} message]} {
+  puts "Global route with extra iterations stopped: $message"
+  grt::clear_route_guides
+  global_route -allow_congestion -congestion_iterations 0 -verbose
+}
+

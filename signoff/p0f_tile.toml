@@ -63,6 +63,15 @@ stage  = "layout"
 reason = "scan chains are stitched by location after placement"
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["list_data[36]", "list_data[41]", "list_data[79]", "list_data[84]",
+          "list_data[122]", "list_data[127]", "list_data[165]", "list_data[170]"]
+reason = "bit 4 of the j and i fields of every entry is 0, because slot numbers stay below 16 at 16 photons while the list format has room for 32"
+
+# ----------------------------------------------------------------------------
 # Unit testbench
 # ----------------------------------------------------------------------------
 [[extra_bench]]

@@ -134,3 +134,12 @@ export FILL_MASTERS           = $(filter-out DECAP%,$(FILL_CELLS))
 # ----------------------------------------------------------------------------
 export STAGE_SPREAD_LIMIT     = 150
 export SLVT_SHARE_LIMIT       = 32
+
+# ----------------------------------------------------------------------------
+# Hand-off
+# ----------------------------------------------------------------------------
+# The ECO's database is not handed off. Its router takes the block up only
+# from scratch, which cost 44 ps of setup and 1.3 ps of hold against the
+# routed database that it was meant to improve.
+export FINAL_STAGE            = 6_final
+export VIEW_SOURCE            = $(FINAL_STAGE)

@@ -77,10 +77,11 @@ export BAND_HEIGHT            = 48.06
 # centre's place along the band as a fraction of its length. A 256x32 SRAM
 # leaves only M6 to cross it, so the four stand together east of the front
 # end, where the fewest nets cross: the peak maps (512 bits) stay west with
-# the matcher that reads them. Each pair faces a pocket of cells between
-# its two SRAMs, the calibration SRAMs face west toward the matcher and the
-# event buffers east toward the broadcaster. The 128x64 SRAMs take half the
-# band's height each and are staggered, so that they form no wall.
+# the matcher that reads them. Each pair of calibration SRAMs faces a pocket
+# of cells between its two SRAMs, which holds the matcher's access
+# registers, and the event buffers face east toward the broadcaster. The
+# 128x64 SRAMs take half the band's height each and are staggered, so that
+# they form no wall.
 export SRAM_ORDER             = {u_front.u_cluster.u_clus_buf   R0 lower 0.300} \
                                 {u_front.u_geom_x               MY both  0.400} \
                                 {u_front.u_geom_y               R0 both  0.474} \
