@@ -32,20 +32,20 @@ not from sign-off. CI at commit 09bd2c3 passed all nine of its steps.
 | Tile setup at SS, 941 ps | slack >= 0 | +90.6 ps routed (*flow*) | r03, 6c3d766 | sign-off not run |
 | Tile hold at FF | slack >= 0 | +6.1 ps routed (*flow*) | r03, 6c3d766 | sign-off not run |
 | Tile placed timing | within 5% of the period | +65.8 ps | r02, 09bd2c3 | met |
-| Top placed timing | within 5% of the period | +5.5 ps setup, -8.1 ps hold before the clock tree | r04, 6c3d766 | met for setup; top not routed |
+| Top placed timing | within 5% of the period | +3.0 ps setup, -11.1 ps hold before the clock tree | r05, cd80028 | met for setup; global route overflows (20,336) over the SRAMs |
 | Stage balance | within 150 ps of the tightest | 115.8 ps spread routed (*flow*) | r03, 6c3d766 | sign-off not run |
 | Flop fanout | at most 24 loads after routing | 23 (*flow*), 169 clones | r03, 6c3d766 | clones not yet on scan chains |
-| SLVT share | at most 32% | tile 13.3%, top 14.9% | r03, r04 | met in flow |
+| SLVT share | at most 32% | tile 13.3%, top 14.9% placed (20.8% synthesized) | r03, r05 | met in flow |
 | Tile outline | near 1:1.2, 62% start | 63.936 x 76.680 um, 1.199, 62.3% | r02, 09bd2c3 | met |
-| Top floorplan | channels at most 10 um | 9.072 um, die 283.824 x 202.500 um | r04, 6c3d766 | met |
-| Scan | chains of at most 512 flops | tile 8 x 343, top 11 x 467 and 1 x 124 | r02, top stitch at 09bd2c3 | tile chains flushed in CI |
+| Top floorplan | channels at most 10 um | 9.072 um, die 283.824 x 202.500 um | r05, cd80028 | met |
+| Scan | chains of at most 512 flops | tile 8 x 343, top 11 x 467 and 1 x 124 | r02, r05 | tile chains flushed in CI |
 | Static IR drop | 1% tile, 2% top | 0.64% tile estimate at placement (*flow*) | r02 | sign-off not run |
-| Sizes | tile 26,000, top 17,000 cells | tile 20,429, top 32,731 | r01, r04 | planned sizes corrected |
+| Sizes | tile 26,000, top 17,000 cells (ceilings 52,000 and 34,000) | tile 20,429; top 36,034 synthesized, 32,731 without buffers and ties | r01, r05 | planned sizes corrected; top over its ceiling when buffers count |
 | Sign-off | SIGNOFF PASS at both levels | not run whole | none | open |
 
 Open items stand in signoff/pending. The tile's clone registers are not yet on
-its scan chains, the top has no clock tree or routing yet, and neither level has
-had a whole sign-off run.
+its scan chains, the top has no clock tree or routing yet and its global route
+overflows over the SRAMs, and neither level has had a whole sign-off run.
 
 ## Documents
 
