@@ -20,7 +20,8 @@ The design is **not signed off**. No whole `signoff` run has passed at either
 level. The table below gives each target of the specification against the
 latest figure, the run that produced it (records in runs/) and the commit of
 that run. Figures marked *flow* come from the project's own OpenROAD reports,
-not from sign-off. CI at commit 09bd2c3 passed all nine of its steps.
+not from sign-off. CI passed all nine of its steps on a clean clone of commit
+cd80028 (about 15 minutes).
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
