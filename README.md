@@ -16,8 +16,11 @@ The routed tile (run r03). The placed top is shown in doc/figures/top_place.png.
 
 ## Targets and results
 
-The design is **not signed off**. No whole `signoff` run has passed at either
-level. The table below gives each target of the specification against the
+The design is **not signed off**. The tile's whole `signoff` run at commit
+cd80028 ends SIGNOFF OPEN: 25 checks pass, 7 are N/A, and gatesim and record
+are open (signoff/pending). Its sign-off figures are setup +90.6 ps (SS), hold
++6.1 ps (FF), IR drop 0.18%, clock-pin slew 32.5 ps and port skew 11.2 ps. The
+top has had no whole run. The table below gives each target of the specification against the
 latest figure, the run that produced it (records in runs/) and the commit of
 that run. Figures marked *flow* come from the project's own OpenROAD reports,
 not from sign-off. CI passed all nine of its steps on a clean clone of commit
@@ -42,7 +45,7 @@ cd80028 (about 15 minutes).
 | Scan | chains of at most 512 flops | tile 8 x 343, top 11 x 467 and 1 x 124 | r02, r05 | tile chains flushed in CI |
 | Static IR drop | 1% tile, 2% top | 0.64% tile estimate at placement (*flow*) | r02 | sign-off not run |
 | Sizes | tile 26,000, top 17,000 cells (ceilings 52,000 and 34,000) | tile 20,429; top 36,034 synthesized, 32,731 without buffers and ties | r01, r05 | planned sizes corrected; top over its ceiling when buffers count |
-| Sign-off | SIGNOFF PASS at both levels | not run whole | none | open |
+| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF OPEN (gatesim, record); top not run | tile whole run, cd80028 | open |
 
 Open items stand in signoff/pending. The tile's clone registers are not yet on
 its scan chains, the top has no clock tree or routing yet and its global route
