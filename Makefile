@@ -7,7 +7,8 @@ STAGE_MAKE  = $(MAKE) --no-print-directory -f flow/common.mk
 
 .PHONY: help ci-tile tile-check tile-check-negative tile-check-constraints \
         tile-check-constraints-negative clean-tile \
-        ci-top ci-top-early top-check top-check-negative top-check-constraints clean-top
+        ci-top ci-top-early top-check top-check-negative top-check-constraints \
+        top-check-constraints-negative clean-top
 
 # make alone builds the hand-off views of both levels in build/views/.
 .DEFAULT_GOAL := views
@@ -39,6 +40,9 @@ help:
 	@echo "  make top-check-negative     the check must reject trig_valid on the west edge"
 	@echo "                              and an unmirrored lower tile"
 	@echo "  make top-check-constraints  constraints, supplies and macros of the top"
+	@echo "  make top-check-constraints-negative"
+	@echo "                              the check must reject rst_n left free in shift"
+	@echo "                              and two overlapping SRAMs"
 	@echo "Sign-off:"
 	@echo "  make signoff                every level rebuilt to GDS, signed off and checked"
 	@echo "                              by the project's own scripts"
@@ -125,12 +129,35 @@ top-check-negative: top-place
 	       tail -20 build/top/logs/check_negative_tile.log; exit 1; }
 	@echo "PASS: check_floorplan rejects a lower tile that is not mirrored"
 
+top-check-constraints-negative: top-place
+	@mkdir -p build/top/logs build/top/negative
+	@if $(STAGE_MAKE) LEVEL=top SETTINGS=tests/cases/top_shift_unconstrained.mk check-constraints \
+	     > build/top/logs/check_constraints_negative.log 2>&1; then \
+	   echo "FAIL: check_placed accepted a shift SDC without the reset input's delay"; exit 1; \
+	 fi
+	@grep -q '^FAIL shift: check_setup: .*u_reset_tree.entry_q' build/top/logs/check_constraints_negative.log \
+	  || { echo "FAIL: check_placed failed for another reason"; \
+	       tail -20 build/top/logs/check_constraints_negative.log; exit 1; }
+	@echo "PASS: check_placed rejects a shift SDC that leaves rst_n unconstrained"
+	@GOOD_ODB=build/top/3_place.odb BAD_ODB=build/top/negative/3_place_sram_overlap.odb \
+	  openroad -exit -no_init -no_splash -threads 4 tests/cases/top_sram_overlap.tcl \
+	  > build/top/logs/check_constraints_negative_sram.log 2>&1
+	@if $(STAGE_MAKE) LEVEL=top CHECK_STAGE=negative/3_place_sram_overlap check-constraints \
+	     >> build/top/logs/check_constraints_negative_sram.log 2>&1; then \
+	   echo "FAIL: check_placed accepted two overlapping SRAMs"; exit 1; \
+	 fi
+	@grep -q '^FAIL placement: macros: u_front.u_geom_x.u_ram overlaps u_front.u_geom_y.u_ram' \
+	   build/top/logs/check_constraints_negative_sram.log \
+	  || { echo "FAIL: check_placed failed for another reason"; \
+	       tail -20 build/top/logs/check_constraints_negative_sram.log; exit 1; }
+	@echo "PASS: check_placed rejects two overlapping SRAMs"
+
 # Sign-off's early run on the placed top, timed with the tile's views.
 ci-top-early: top-place
 	signoff run signoff/p0f_top.toml --early build/top/3_place.odb \
 	  --out build/signoff/top-placed-early -j 4
 
-ci-top: top-place top-check-constraints top-check top-check-negative
+ci-top: top-place top-check-constraints top-check-constraints-negative top-check top-check-negative
 
 # ----------------------------------------------------------------------------
 # Sign-off

@@ -3,19 +3,10 @@
 # ============================================================================
 
 source $::env(FLOW_DIR)/common.tcl
+source [file join [file dirname [info script]] .. scripts verdict.tcl]
 
 read_stage $::env(CHECK_STAGE)
 set block [ord::get_db_block]
-set failures 0
-
-proc verdict {ok check detail} {
-  if {$ok} {
-    puts "PASS $check: $detail"
-  } else {
-    puts "FAIL $check: $detail"
-    incr ::failures
-  }
-}
 
 # ----------------------------------------------------------------------------
 # Constraints

@@ -50,59 +50,73 @@ lib  = { slow = "build/tile/views/p0f_tile_ss.lib", typical = "build/tile/views/
 # ----------------------------------------------------------------------------
 # Bump sites of the chip, one 10 um pad for each rail on every other M9
 # strap pair (48.384 um apart) and every 50 um up the die, each fed at three
-# points along its strap under the pad.
+# points along its strap under the pad. The rows are centred on the die, so
+# that the middle one runs along the feeder band, where the top's own cells
+# and SRAMs draw their current.
 [power]
 sources.VDD = [
-  ["M9",  22.152,  28.46], ["M9",  22.152,  32.46], ["M9",  22.152,  36.46],
-  ["M9",  22.152,  78.46], ["M9",  22.152,  82.46], ["M9",  22.152,  86.46],
-  ["M9",  22.152, 128.46], ["M9",  22.152, 132.46], ["M9",  22.152, 136.46],
-  ["M9",  22.152, 178.46], ["M9",  22.152, 182.46], ["M9",  22.152, 186.46],
-  ["M9",  70.536,  28.46], ["M9",  70.536,  32.46], ["M9",  70.536,  36.46],
-  ["M9",  70.536,  78.46], ["M9",  70.536,  82.46], ["M9",  70.536,  86.46],
-  ["M9",  70.536, 128.46], ["M9",  70.536, 132.46], ["M9",  70.536, 136.46],
-  ["M9",  70.536, 178.46], ["M9",  70.536, 182.46], ["M9",  70.536, 186.46],
-  ["M9", 118.920,  28.46], ["M9", 118.920,  32.46], ["M9", 118.920,  36.46],
-  ["M9", 118.920,  78.46], ["M9", 118.920,  82.46], ["M9", 118.920,  86.46],
-  ["M9", 118.920, 128.46], ["M9", 118.920, 132.46], ["M9", 118.920, 136.46],
-  ["M9", 118.920, 178.46], ["M9", 118.920, 182.46], ["M9", 118.920, 186.46],
-  ["M9", 167.304,  28.46], ["M9", 167.304,  32.46], ["M9", 167.304,  36.46],
-  ["M9", 167.304,  78.46], ["M9", 167.304,  82.46], ["M9", 167.304,  86.46],
-  ["M9", 167.304, 128.46], ["M9", 167.304, 132.46], ["M9", 167.304, 136.46],
-  ["M9", 167.304, 178.46], ["M9", 167.304, 182.46], ["M9", 167.304, 186.46],
-  ["M9", 215.688,  28.46], ["M9", 215.688,  32.46], ["M9", 215.688,  36.46],
-  ["M9", 215.688,  78.46], ["M9", 215.688,  82.46], ["M9", 215.688,  86.46],
-  ["M9", 215.688, 128.46], ["M9", 215.688, 132.46], ["M9", 215.688, 136.46],
-  ["M9", 215.688, 178.46], ["M9", 215.688, 182.46], ["M9", 215.688, 186.46],
-  ["M9", 264.072,  28.46], ["M9", 264.072,  32.46], ["M9", 264.072,  36.46],
-  ["M9", 264.072,  78.46], ["M9", 264.072,  82.46], ["M9", 264.072,  86.46],
-  ["M9", 264.072, 128.46], ["M9", 264.072, 132.46], ["M9", 264.072, 136.46],
-  ["M9", 264.072, 178.46], ["M9", 264.072, 182.46], ["M9", 264.072, 186.46],
+  ["M9",  22.152,   3.46], ["M9",  22.152,   7.46], ["M9",  22.152,  11.46],
+  ["M9",  22.152,  53.46], ["M9",  22.152,  57.46], ["M9",  22.152,  61.46],
+  ["M9",  22.152, 103.46], ["M9",  22.152, 107.46], ["M9",  22.152, 111.46],
+  ["M9",  22.152, 153.46], ["M9",  22.152, 157.46], ["M9",  22.152, 161.46],
+  ["M9",  22.152, 203.46], ["M9",  22.152, 207.46], ["M9",  22.152, 211.46],
+  ["M9",  70.536,   3.46], ["M9",  70.536,   7.46], ["M9",  70.536,  11.46],
+  ["M9",  70.536,  53.46], ["M9",  70.536,  57.46], ["M9",  70.536,  61.46],
+  ["M9",  70.536, 103.46], ["M9",  70.536, 107.46], ["M9",  70.536, 111.46],
+  ["M9",  70.536, 153.46], ["M9",  70.536, 157.46], ["M9",  70.536, 161.46],
+  ["M9",  70.536, 203.46], ["M9",  70.536, 207.46], ["M9",  70.536, 211.46],
+  ["M9", 118.920,   3.46], ["M9", 118.920,   7.46], ["M9", 118.920,  11.46],
+  ["M9", 118.920,  53.46], ["M9", 118.920,  57.46], ["M9", 118.920,  61.46],
+  ["M9", 118.920, 103.46], ["M9", 118.920, 107.46], ["M9", 118.920, 111.46],
+  ["M9", 118.920, 153.46], ["M9", 118.920, 157.46], ["M9", 118.920, 161.46],
+  ["M9", 118.920, 203.46], ["M9", 118.920, 207.46], ["M9", 118.920, 211.46],
+  ["M9", 167.304,   3.46], ["M9", 167.304,   7.46], ["M9", 167.304,  11.46],
+  ["M9", 167.304,  53.46], ["M9", 167.304,  57.46], ["M9", 167.304,  61.46],
+  ["M9", 167.304, 103.46], ["M9", 167.304, 107.46], ["M9", 167.304, 111.46],
+  ["M9", 167.304, 153.46], ["M9", 167.304, 157.46], ["M9", 167.304, 161.46],
+  ["M9", 167.304, 203.46], ["M9", 167.304, 207.46], ["M9", 167.304, 211.46],
+  ["M9", 215.688,   3.46], ["M9", 215.688,   7.46], ["M9", 215.688,  11.46],
+  ["M9", 215.688,  53.46], ["M9", 215.688,  57.46], ["M9", 215.688,  61.46],
+  ["M9", 215.688, 103.46], ["M9", 215.688, 107.46], ["M9", 215.688, 111.46],
+  ["M9", 215.688, 153.46], ["M9", 215.688, 157.46], ["M9", 215.688, 161.46],
+  ["M9", 215.688, 203.46], ["M9", 215.688, 207.46], ["M9", 215.688, 211.46],
+  ["M9", 264.072,   3.46], ["M9", 264.072,   7.46], ["M9", 264.072,  11.46],
+  ["M9", 264.072,  53.46], ["M9", 264.072,  57.46], ["M9", 264.072,  61.46],
+  ["M9", 264.072, 103.46], ["M9", 264.072, 107.46], ["M9", 264.072, 111.46],
+  ["M9", 264.072, 153.46], ["M9", 264.072, 157.46], ["M9", 264.072, 161.46],
+  ["M9", 264.072, 203.46], ["M9", 264.072, 207.46], ["M9", 264.072, 211.46],
 ]
 sources.VSS = [
-  ["M9",  19.752,  28.46], ["M9",  19.752,  32.46], ["M9",  19.752,  36.46],
-  ["M9",  19.752,  78.46], ["M9",  19.752,  82.46], ["M9",  19.752,  86.46],
-  ["M9",  19.752, 128.46], ["M9",  19.752, 132.46], ["M9",  19.752, 136.46],
-  ["M9",  19.752, 178.46], ["M9",  19.752, 182.46], ["M9",  19.752, 186.46],
-  ["M9",  68.136,  28.46], ["M9",  68.136,  32.46], ["M9",  68.136,  36.46],
-  ["M9",  68.136,  78.46], ["M9",  68.136,  82.46], ["M9",  68.136,  86.46],
-  ["M9",  68.136, 128.46], ["M9",  68.136, 132.46], ["M9",  68.136, 136.46],
-  ["M9",  68.136, 178.46], ["M9",  68.136, 182.46], ["M9",  68.136, 186.46],
-  ["M9", 116.520,  28.46], ["M9", 116.520,  32.46], ["M9", 116.520,  36.46],
-  ["M9", 116.520,  78.46], ["M9", 116.520,  82.46], ["M9", 116.520,  86.46],
-  ["M9", 116.520, 128.46], ["M9", 116.520, 132.46], ["M9", 116.520, 136.46],
-  ["M9", 116.520, 178.46], ["M9", 116.520, 182.46], ["M9", 116.520, 186.46],
-  ["M9", 164.904,  28.46], ["M9", 164.904,  32.46], ["M9", 164.904,  36.46],
-  ["M9", 164.904,  78.46], ["M9", 164.904,  82.46], ["M9", 164.904,  86.46],
-  ["M9", 164.904, 128.46], ["M9", 164.904, 132.46], ["M9", 164.904, 136.46],
-  ["M9", 164.904, 178.46], ["M9", 164.904, 182.46], ["M9", 164.904, 186.46],
-  ["M9", 213.288,  28.46], ["M9", 213.288,  32.46], ["M9", 213.288,  36.46],
-  ["M9", 213.288,  78.46], ["M9", 213.288,  82.46], ["M9", 213.288,  86.46],
-  ["M9", 213.288, 128.46], ["M9", 213.288, 132.46], ["M9", 213.288, 136.46],
-  ["M9", 213.288, 178.46], ["M9", 213.288, 182.46], ["M9", 213.288, 186.46],
-  ["M9", 261.672,  28.46], ["M9", 261.672,  32.46], ["M9", 261.672,  36.46],
-  ["M9", 261.672,  78.46], ["M9", 261.672,  82.46], ["M9", 261.672,  86.46],
-  ["M9", 261.672, 128.46], ["M9", 261.672, 132.46], ["M9", 261.672, 136.46],
-  ["M9", 261.672, 178.46], ["M9", 261.672, 182.46], ["M9", 261.672, 186.46],
+  ["M9",  19.752,   3.46], ["M9",  19.752,   7.46], ["M9",  19.752,  11.46],
+  ["M9",  19.752,  53.46], ["M9",  19.752,  57.46], ["M9",  19.752,  61.46],
+  ["M9",  19.752, 103.46], ["M9",  19.752, 107.46], ["M9",  19.752, 111.46],
+  ["M9",  19.752, 153.46], ["M9",  19.752, 157.46], ["M9",  19.752, 161.46],
+  ["M9",  19.752, 203.46], ["M9",  19.752, 207.46], ["M9",  19.752, 211.46],
+  ["M9",  68.136,   3.46], ["M9",  68.136,   7.46], ["M9",  68.136,  11.46],
+  ["M9",  68.136,  53.46], ["M9",  68.136,  57.46], ["M9",  68.136,  61.46],
+  ["M9",  68.136, 103.46], ["M9",  68.136, 107.46], ["M9",  68.136, 111.46],
+  ["M9",  68.136, 153.46], ["M9",  68.136, 157.46], ["M9",  68.136, 161.46],
+  ["M9",  68.136, 203.46], ["M9",  68.136, 207.46], ["M9",  68.136, 211.46],
+  ["M9", 116.520,   3.46], ["M9", 116.520,   7.46], ["M9", 116.520,  11.46],
+  ["M9", 116.520,  53.46], ["M9", 116.520,  57.46], ["M9", 116.520,  61.46],
+  ["M9", 116.520, 103.46], ["M9", 116.520, 107.46], ["M9", 116.520, 111.46],
+  ["M9", 116.520, 153.46], ["M9", 116.520, 157.46], ["M9", 116.520, 161.46],
+  ["M9", 116.520, 203.46], ["M9", 116.520, 207.46], ["M9", 116.520, 211.46],
+  ["M9", 164.904,   3.46], ["M9", 164.904,   7.46], ["M9", 164.904,  11.46],
+  ["M9", 164.904,  53.46], ["M9", 164.904,  57.46], ["M9", 164.904,  61.46],
+  ["M9", 164.904, 103.46], ["M9", 164.904, 107.46], ["M9", 164.904, 111.46],
+  ["M9", 164.904, 153.46], ["M9", 164.904, 157.46], ["M9", 164.904, 161.46],
+  ["M9", 164.904, 203.46], ["M9", 164.904, 207.46], ["M9", 164.904, 211.46],
+  ["M9", 213.288,   3.46], ["M9", 213.288,   7.46], ["M9", 213.288,  11.46],
+  ["M9", 213.288,  53.46], ["M9", 213.288,  57.46], ["M9", 213.288,  61.46],
+  ["M9", 213.288, 103.46], ["M9", 213.288, 107.46], ["M9", 213.288, 111.46],
+  ["M9", 213.288, 153.46], ["M9", 213.288, 157.46], ["M9", 213.288, 161.46],
+  ["M9", 213.288, 203.46], ["M9", 213.288, 207.46], ["M9", 213.288, 211.46],
+  ["M9", 261.672,   3.46], ["M9", 261.672,   7.46], ["M9", 261.672,  11.46],
+  ["M9", 261.672,  53.46], ["M9", 261.672,  57.46], ["M9", 261.672,  61.46],
+  ["M9", 261.672, 103.46], ["M9", 261.672, 107.46], ["M9", 261.672, 111.46],
+  ["M9", 261.672, 153.46], ["M9", 261.672, 157.46], ["M9", 261.672, 161.46],
+  ["M9", 261.672, 203.46], ["M9", 261.672, 207.46], ["M9", 261.672, 211.46],
 ]
 
 # ----------------------------------------------------------------------------
@@ -128,18 +142,3 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched by location after placement"
-
-# ----------------------------------------------------------------------------
-# Structure
-# ----------------------------------------------------------------------------
-[[allow]]
-what   = "constant_output"
-names  = ["axi_bresp[0]", "axi_rresp[0]"]
-reason = "every access completes with OKAY (2'b00) or SLVERR (2'b10), so bit 0 of each response is 0"
-
-[[allow]]
-what   = "unread_input"
-names  = ["clus_data[0]", "clus_data[1]", "clus_data[2]", "clus_data[3]", "clus_data[4]",
-          "clus_data[5]", "clus_data[6]", "clus_data[7]", "clus_data[8]", "clus_data[9]",
-          "clus_data[10]", "clus_data[11]", "clus_data[12]"]
-reason = "bits [12:0] of the cluster word are spare and ignored"
