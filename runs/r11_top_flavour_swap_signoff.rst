@@ -40,11 +40,20 @@ the flow's report read the following::
 2 Sign-off
 ==========
 
-Every group that was run passed except rtl and ir, and drc (19 minutes) and
-gatesim (24 of 24 runs) passed in runs of their own. The run also showed
-that the pending rows for slack, clocks and electrical had nothing under
-them, so they were removed. The figures of the first and the second route
-are given in the following table.
+The whole sign-off run on this layout (``signoff run signoff/p0f_top.toml -j 6
+--record``, configuration of commit 0c9c7e5) ends as follows::
+
+    OPEN  ir           0 of 2 items passed, 658 s
+            fail drop/VDD: 2.8209 % (at most 2), 19.7 mV at u_front.u_gain_lo.u_ram (144.58, 107.568)
+            fail drop/VSS: 2.669 % (at most 2), 18.7 mV at u_front.u_gain_lo.u_ram (144.58, 107.184)
+    OPEN  rtl          4 of 6 items passed, 1158 s
+    PASS  drc          3 of 3 items passed, 1642 s
+    SIGNOFF OPEN p0f_top (not signed off): 27 passed; open: rtl, ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every other check passed, among them slack, clocks, electrical, gatesim (24
+of 24 runs), equiv and levels, so the pending rows for slack, clocks and
+electrical were removed. The figures of the first and the second route are
+given in the following table.
 
 ==================================  ==============  ==============
 Figure (sign-off)                   r09             r11
@@ -75,5 +84,4 @@ The rtl check is as in r09 (4,120 of 5,513 registers not shown equal). The
 201 column copies of the broadcast are still on no scan chain: the eleven
 clk chains hold 5,413 flops with the clones, and the copies would take them
 to 5,614 against 5,632 places, which leaves no room for the chains'
-imbalance. The top's ECO stage was not run, and the sign-off run was not
-whole.
+imbalance. The top's ECO stage was not run.
