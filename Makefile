@@ -172,7 +172,7 @@ OWN_THREADS  ?= 4
 
 # The final database of each level, with its netlist and parasitics
 FINAL_tile    = build/tile/6_final
-FINAL_top     = build/top/6_final
+FINAL_top     = build/top/6_1_eco
 
 SCAN_CASES    = tests/cases/scan_swap.txt tests/cases/scan_drop.txt
 scan_case     = $(basename $(notdir $(1)))
@@ -225,14 +225,17 @@ signoff-step-top-report:
 	  bash -c '$(MAKE) --no-print-directory top-final-report && \
 	           cat build/top/reports/6_report.rpt build/top/reports/6_report_shift.rpt'
 
-# Sign-off runs, whole and in their default folders
+# Sign-off runs, whole and in their default folders. SIGNOFF_RECORD=--record
+# writes their figures to runs/signoff.csv.
+SIGNOFF_RECORD ?=
+
 signoff-step-signoff-tile:
 	@$(STEP) record signoff-tile --verdict '^SIGNOFF ' --pass '^SIGNOFF PASS' -- \
-	  signoff run signoff/p0f_tile.toml -j $(SIGNOFF_CORES)
+	  signoff run signoff/p0f_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD)
 
 signoff-step-signoff-top:
 	@$(STEP) record signoff-top --verdict '^SIGNOFF ' --pass '^SIGNOFF PASS' -- \
-	  signoff run signoff/p0f_top.toml -j $(SIGNOFF_CORES)
+	  signoff run signoff/p0f_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD)
 
 # Scan shift through every chain of the final databases
 signoff-step-scan-tile:

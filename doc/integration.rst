@@ -54,8 +54,15 @@ to 63 run through the tiles, chains 64 to 74 through the top's ``clk``
 registers and chain 75 through its ``axi_clk`` registers. Every scan flop is an
 SDFH, whose only output is QN, so each chain inverts at every flop. The order of
 each chain is written by the flow to build/LEVEL/scan_chains.txt at placement.
-Registers copied for fanout after placement follow their original in the chain,
-and the final order, with the copies, is in build/LEVEL/scan_chains_cloned.txt.
+Registers copied after placement follow their original in the chain. These are
+the copies made for fanout at both levels, and the top's copies of each
+broadcast and mass-reference register for every tile column but its
+original's. The final order, with the copies, is in
+build/LEVEL/scan_chains_cloned.txt. The top's registers take their RTL names
+before hand-off, so its final order under those names is in
+build/top/scan_chains_final.txt. The top's ``clk`` chains are cut at
+placement with every register counted as the copies it will get, so that
+they hold 510 to 512 flops once the copies are in.
 
 Scan is shifted and captured with both clocks at 100 MHz. ``scan_en`` must
 settle at least 10 ns before the next rising edge of ``clk`` after it changes.
@@ -71,6 +78,26 @@ paths against the shift clock.
 The top's grid runs from M1 to M9, with M8 and M9 carrying power only. The
 supply is fed at bump sites on M9. The static IR-drop limit of 3% per rail is
 shared as 2% for the top's grid down to the tile pins and 1% inside the tile.
+
+The top's sign-off assumes one bump of about 10 um for each rail every
+48.384 um along the die (every fourth M9 strap pair) and every 50 um up it,
+with the rows centred on the die so that the middle row runs along the band.
+The grid's straps are given in the following table.
+
+=====  ==========  ==========  ==========  ================================
+Layer  Direction   Width (um)  Pitch (um)  Extent
+=====  ==========  ==========  ==========  ================================
+M1/M2  horizontal  0.018       row         rails on every row
+M5     vertical    0.12        5.184       band and channels
+M5     vertical    0.12        1.8         over each SRAM, to its M4 pins
+M6     horizontal  0.288       5.4         band and channels
+M7     vertical    0.544       10.368      whole die, meets the tiles' M6
+M8     horizontal  2.0         12.096      whole die, centred on the band
+M9     vertical    2.0         12.096      whole die, supply pins
+=====  ==========  ==========  ==========  ================================
+
+A bump map with fewer sites, or sites away from the band, gives a larger drop
+than the top's sign-off figure.
 
 6 Sign-off
 ==========

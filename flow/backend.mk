@@ -15,9 +15,10 @@ ECO_SCRIPT          ?= eco
 FINAL_REPORT_SCRIPT ?= tile_final_report
 SPEF_SCRIPT         ?= tile_spef
 
-# A level may add a script of its own after the cloning and after the
-# finish, each of which reads and writes its stage's database, and sessions
-# of its final report in further modes, each run with REPORT_MODE set.
+# A level may add a script of its own after the cloning and scripts after
+# the finish, in order, each of which reads and writes its stage's database,
+# and sessions of its final report in further modes, each run with
+# REPORT_MODE set.
 CLONE_EXTRA_SCRIPT  ?=
 FINISH_EXTRA_SCRIPT ?=
 FINAL_REPORT_MODES  ?=
@@ -58,12 +59,12 @@ route_vars  = $(BACKEND_VARS) ROUTE_THREADS
 finish_files = $(BUILD_DIR)/5_2_route.odb $(COMMON_TCL) $(FLOW_DIR)/$(FINISH_SCRIPT).tcl \
                $(KLAYOUT_TECH_FILE)
 finish_vars  = FILL_MASTERS GDS_FILES
-finish_files += $(ADDITIONAL_GDS) $(if $(FINISH_EXTRA_SCRIPT),$(FLOW_DIR)/$(FINISH_EXTRA_SCRIPT).tcl)
+finish_files += $(ADDITIONAL_GDS) $(foreach script,$(FINISH_EXTRA_SCRIPT),$(FLOW_DIR)/$(script).tcl)
 
 eco_files = $(BUILD_DIR)/6_final.odb $(COMMON_TCL) $(FLOW_DIR)/$(ECO_SCRIPT).tcl \
             $(SDC_FILE) $(BLOCK_LIB_FILES) $(KLAYOUT_TECH_FILE)
 eco_vars  = $(BACKEND_VARS) CLONE_FANOUT HOLD_MARGIN SLEW_MARGIN ROUTE_THREADS FILL_MASTERS \
-            GDS_FILES RCX_RULES
+            GDS_FILES RCX_RULES ECO_HOLD_MARGIN ECO_ROUTE_THREADS
 
 final_report_files = $(BUILD_DIR)/$(FINAL_STAGE).odb $(COMMON_TCL) \
                      $(FLOW_DIR)/$(FINAL_REPORT_SCRIPT).tcl $(SDC_FILE)
@@ -133,7 +134,7 @@ ECO_FILES   = $(foreach suffix,odb def v gds,$(BUILD_DIR)/6_1_eco.$(suffix))
 
 $(FINAL_FILES) &: $(STAMPS)/finish.sha
 	$(call OPENROAD,$(FINISH_SCRIPT),6_1_finish)
-	$(if $(FINISH_EXTRA_SCRIPT),$(call OPENROAD,$(FINISH_EXTRA_SCRIPT),6_1_$(FINISH_EXTRA_SCRIPT)))
+	$(foreach script,$(FINISH_EXTRA_SCRIPT),$(call OPENROAD,$(script),6_1_$(script));)
 	$(call STREAM,6_final)
 
 $(ECO_FILES) &: $(STAMPS)/eco.sha
@@ -143,9 +144,21 @@ $(ECO_FILES) &: $(STAMPS)/eco.sha
 # ----------------------------------------------------------------------------
 # Final report and parasitics
 # ----------------------------------------------------------------------------
+# Each mode's session runs even if another fails, and the rule fails after
+# the last of them.
 $(REPORTS)/6_report.rpt: $(STAMPS)/final_report.sha
-	$(foreach mode,$(FINAL_REPORT_MODES),REPORT_MODE=$(mode) $(call OPENROAD,$(FINAL_REPORT_SCRIPT),6_3_report_$(mode));)
-	$(call OPENROAD,$(FINAL_REPORT_SCRIPT),6_3_report)
+	@failed=0; \
+	 for mode in main $(FINAL_REPORT_MODES); do \
+	   if [ $$mode = main ]; then log=6_3_report; report_mode=; \
+	   else log=6_3_report_$$mode; report_mode=$$mode; fi; \
+	   echo "final report: $$log"; \
+	   env -u REPORT_MODE $${report_mode:+REPORT_MODE=$$report_mode} \
+	     /usr/bin/time -f '%e' -o $(LOGS)/$$log.time \
+	     openroad -exit -no_init -no_splash -threads $(THREADS) \
+	     $(FLOW_DIR)/$(FINAL_REPORT_SCRIPT).tcl > $(LOGS)/$$log.log 2>&1 \
+	     || { tail -30 $(LOGS)/$$log.log; failed=1; }; \
+	 done; \
+	 exit $$failed
 
 # The report must reject a register fanout limit that the layout misses.
 final-report-negative: $(BUILD_DIR)/$(FINAL_STAGE).odb

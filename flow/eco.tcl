@@ -1,13 +1,24 @@
 # ============================================================================
-# eco.tcl: last hold and slew fixes on the routed tile
+# eco.tcl: last hold and slew fixes on a routed level
 # ============================================================================
 
 source $::env(FLOW_DIR)/common.tcl
+if {[env_list LEVEL_TCL] ne ""} {
+  source $::env(LEVEL_TCL)
+}
 
 read_stage 6_final
 set ::clock_tree_built 1
 read_constraints
 set_layers
+
+# The top's free scan enable gets five axi_clk cycles into axi_clk
+# registers, as in its clock tree and global route stages.
+if {[llength [get_clocks -quiet axi_clk]]} {
+  set enable [get_ports $::env(SCAN_ENABLE_PORT)]
+  set_multicycle_path -setup 5 -from $enable -to [get_clocks axi_clk]
+  set_multicycle_path -hold -end 4 -from $enable -to [get_clocks axi_clk]
+}
 set_max_fanout $::env(CLONE_FANOUT) [current_design]
 set block [ord::get_db_block]
 set ps 1e12
@@ -74,8 +85,17 @@ remove_fillers
 set cells_before [llength [$block getInsts]]
 global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-detailed_placement
+repair_timing -hold -hold_margin [expr {[env_list ECO_HOLD_MARGIN] ne "" ? $::env(ECO_HOLD_MARGIN) : $::env(HOLD_MARGIN)}]
+
+# The top keeps its cells in the band and out of the channels.
+if {[info commands set_channel_blockages] ne ""} {
+  move_into_band
+  set_channel_blockages hard
+  detailed_placement
+  set_channel_blockages soft
+} else {
+  detailed_placement
+}
 global_route -end_incremental
 
 set touched 0
@@ -104,7 +124,7 @@ if {$touched} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  set_thread_count $::env(ROUTE_THREADS)
+  set_thread_count [expr {[env_list ECO_ROUTE_THREADS] ne "" ? $::env(ECO_ROUTE_THREADS) : $::env(ROUTE_THREADS)}]
   tee -variable route_log [list detailed_route \
     -output_drc $reports_dir/6_2_eco_drc.rpt \
     -verbose 1]

@@ -114,10 +114,32 @@ puts "[llength $candidates] registers drive tiles in more than one column"
 # ----------------------------------------------------------------------------
 # Copies
 # ----------------------------------------------------------------------------
-# A copy takes the original's D, clock, scan enable and scan input, so the
-# stitched chains stay as they are. The original keeps its loads outside the
-# tiles, its scan successor and the column nearest to it. Inverted loads get
-# an inverter of their own in each column.
+# A copy takes the original's D, clock and scan enable. In shift mode the
+# copies join the original's chain behind it, each copy's SI on the QN of
+# the flop before, and the chain's next flop or scan output buffer moves to
+# the last copy. The original keeps its other loads outside the tiles and
+# the column nearest to it. Inverted loads get an inverter of their own in
+# each column.
+proc is_chain_leaf {leaf} {
+  lassign $leaf iterm inverted
+  if {$inverted} {
+    return 0
+  }
+  if {[[$iterm getMTerm] getName] eq "SI"} {
+    return 1
+  }
+  set output [output_iterm [$iterm getInst]]
+  if {$output eq "" || [$output getNet] eq "NULL"} {
+    return 0
+  }
+  foreach bterm [[$output getNet] getBTerms] {
+    if {[string first "$::env(SCAN_OUT_PORT)\[" [$bterm getName]] == 0} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set inverter [$db findMaster $::env(CLONE_INVERTER)]
 set before {}
 set copies_of [dict create]
@@ -151,25 +173,43 @@ foreach candidate $candidates {
       set nearest_distance $distance
     }
   }
+  set chain_leaves {}
   if {[dict exists $groups -1]} {
-    dict set groups $nearest [concat [dict get $groups $nearest] [dict get $groups -1]]
+    set others {}
+    foreach leaf [dict get $groups -1] {
+      if {[is_chain_leaf $leaf]} {
+        lappend chain_leaves $leaf
+      } else {
+        lappend others $leaf
+      }
+    }
+    dict set groups $nearest [concat [dict get $groups $nearest] $others]
     dict unset groups -1
   }
 
+  # The original's column comes first, as it heads the chain's run of copies.
+  set order [concat [list $nearest] [lsearch -all -inline -not -exact [dict keys $groups] $nearest]]
   set copies {}
-  dict for {column leaves} $groups {
+  set chain_net ""
+  foreach column $order {
+    set leaves [dict get $groups $column]
     if {$column == $nearest} {
       set flop $original
       set net [[$original findITerm QN] getNet]
     } else {
       set flop [odb::dbInst_create $block [$original getMaster] "${name}_column$column"]
-      foreach pin {CLK D SE SI} {
+      foreach pin {CLK D SE} {
         [$flop findITerm $pin] connect [[$original findITerm $pin] getNet]
       }
+      [$flop findITerm SI] connect $chain_net
       set net [odb::dbNet_create $block "${name}_column${column}_qn"]
       [$flop findITerm QN] connect $net
       $flop setLocation {*}[centroid $leaves]
       $flop setPlacementStatus PLACED
+    }
+    set chain_net $net
+    if {$column == [lindex $order end]} {
+      set leaves [concat $leaves $chain_leaves]
     }
 
     set inverted {}
@@ -197,6 +237,52 @@ foreach candidate $candidates {
 }
 
 # ----------------------------------------------------------------------------
+# Chain list
+# ----------------------------------------------------------------------------
+# Each original is followed by its copies in the list of the cloning stage.
+set chains {}
+set file [open $::env(BUILD_DIR)/scan_chains_cloned.txt]
+foreach line [split [string trimright [read $file] "\n"] "\n"] {
+  if {[regexp {^chain (\S+ \S+) \d+$} $line -> ports]} {
+    lappend chains $ports {}
+  } elseif {[regexp {^  (\S+)$} $line -> flop] && [llength $chains]} {
+    set members [list $flop]
+    if {[dict exists $copies_of $flop]} {
+      set members [lmap copy [dict get $copies_of $flop] {lindex $copy 0}]
+    }
+    lset chains end [concat [lindex $chains end] $members]
+  } else {
+    error "scan_chains_cloned.txt: cannot read '$line'"
+  }
+}
+close $file
+
+set listing ""
+set listed 0
+foreach {ports flops} $chains {
+  if {[llength $flops] > $::env(SCAN_MAX_LENGTH)} {
+    error "chain [lindex $ports 0] is [llength $flops] flops long with its column copies"
+  }
+  append listing "chain $ports [llength $flops]\n"
+  foreach flop $flops {
+    append listing "  $flop\n"
+  }
+  incr listed [llength $flops]
+}
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[is_scan_flop [$inst getMaster]]} {
+    incr scan_flops
+  }
+}
+if {$listed != $scan_flops} {
+  error "the chain list holds $listed flops, the block $scan_flops"
+}
+set file [open $::env(BUILD_DIR)/scan_chains_cloned.txt w]
+puts -nonewline $file $listing
+close $file
+
+# ----------------------------------------------------------------------------
 # Repair and legalise
 # ----------------------------------------------------------------------------
 # The general cloning legalised without the channel keep-outs, so every
@@ -204,13 +290,7 @@ foreach candidate $candidates {
 set_max_fanout $::env(CLONE_FANOUT) [current_design]
 estimate_parasitics -placement
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
-move_into_band
-set_channel_blockages hard
-detailed_placement
-optimize_mirroring
-set_channel_blockages soft
-check_placement -verbose
-global_connect
+legalize_in_band
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------

@@ -179,6 +179,17 @@ proc set_channel_blockages {kind} {
   }
 }
 
+# Legalisation after a repair, with the channels closed to cells
+proc legalize_in_band {} {
+  move_into_band
+  set_channel_blockages hard
+  detailed_placement
+  optimize_mirroring
+  set_channel_blockages soft
+  check_placement -verbose
+  global_connect
+}
+
 # ----------------------------------------------------------------------------
 # Counts
 # ----------------------------------------------------------------------------

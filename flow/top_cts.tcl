@@ -274,13 +274,7 @@ append text [tree_lines "before repair"]
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
 repair_timing -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN)
 
-move_into_band
-set_channel_blockages hard
-detailed_placement
-optimize_mirroring
-set_channel_blockages soft
-check_placement -verbose
-global_connect
+legalize_in_band
 
 # ----------------------------------------------------------------------------
 # Report

@@ -15,14 +15,7 @@ repair_design
 # The top has no later stage before the clock tree that repairs setup, and
 # its placed timing is judged, so the worst paths are repaired here.
 repair_timing -setup
-move_into_band
-
-set_channel_blockages hard
-detailed_placement
-optimize_mirroring
-set_channel_blockages soft
-check_placement -verbose
-global_connect
+legalize_in_band
 
 estimate_parasitics -placement
 report_worst_slack -max -digits 1

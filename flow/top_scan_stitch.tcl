@@ -116,17 +116,42 @@ proc driver_of_inst {inst} {
   return {}
 }
 
+# Tile columns that a net's buffer and inverter tree reaches, each by the
+# left edge of its tiles
+proc tile_columns {net} {
+  set columns {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+      set output [driver_of_inst $inst]
+      if {$output ne "" && [$output getNet] ne "NULL"} {
+        lappend columns {*}[tile_columns [$output getNet]]
+      }
+    } elseif {[is_tile $inst]} {
+      lappend columns [[$inst getBBox] xMin]
+    }
+  }
+  return [lsort -unique $columns]
+}
+
+# The broadcast stage also gives a register that drives tiles in several
+# columns a copy in each column but one, behind it in its chain.
 proc expected_copies {flop} {
   set net [[$flop findITerm QN] getNet]
   set fanout $::env(CLONE_FANOUT)
   if {$net eq "NULL"} {
     return 1
   }
+  set columns [llength [tile_columns $net]]
+  set column_copies [expr {$columns > 1 ? $columns - 1 : 0}]
   set loads [functional_loads $net]
   if {$loads <= $fanout} {
-    return 1
+    return [expr {1 + $column_copies}]
   }
-  return [expr {min(int(ceil(double($loads) / ($fanout - 1))), $::env(CLONE_MAX_COPIES))}]
+  return [expr {min(int(ceil(double($loads) / ($fanout - 1))), $::env(CLONE_MAX_COPIES)) + $column_copies}]
 }
 
 set weights [dict create]

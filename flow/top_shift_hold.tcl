@@ -28,13 +28,7 @@ set before [slack_figures 4_3_shift_before]
 
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 
-move_into_band
-set_channel_blockages hard
-detailed_placement
-optimize_mirroring
-set_channel_blockages soft
-check_placement -verbose
-global_connect
+legalize_in_band
 
 # ----------------------------------------------------------------------------
 # Report

@@ -107,6 +107,74 @@ for {set round 0} {$round < 2} {incr round} {
 }
 
 # ----------------------------------------------------------------------------
+# Hold into the tiles
+# ----------------------------------------------------------------------------
+# Flat timing of both netlists reads hold into a tile about 3 ps worse than
+# the tile's timing model does here (r11: -0.2 ps flat, +2.6 ps with the
+# model, from a column copy of the broadcast). The cells of paths that end
+# in a tile with less than 8 ps of hold slack at the fast corner, their
+# launching flops included, take the next slower flavour, and a round that
+# costs setup at the slow corner is undone. Report and property times are in the SDC's unit, ps.
+set tile_hold_margin 8
+set slower {SL L L R}
+proc slower_master {inst} {
+  if {![regexp {^(.*_ASAP7_75t_)(\w+)$} [[$inst getMaster] getName] -> base flavour]
+      || ![dict exists $::slower $flavour]} {
+    return NULL
+  }
+  return [[ord::get_db] findMaster $base[dict get $::slower $flavour]]
+}
+
+proc tile_hold_cells {margin} {
+  tee -quiet -variable log [list report_checks -path_delay min -scenes ff -slack_max $margin \
+    -to [get_pins -of_objects [get_cells u_tile_*]] -group_path_count 1000 \
+    -endpoint_path_count 1 -format full]
+  set names {}
+  foreach {line name master} [regexp -all -inline -line \
+                                {^\s.*\s(\S+)/\S+ \((\S+_ASAP7_75t_\w+)\)$} $log] {
+    if {![regexp {^ICG} $master]} {
+      lappend names $name
+    }
+  }
+  return [lsort -unique $names]
+}
+
+proc tile_hold_worst {} {
+  set paths [find_timing_paths -path_delay min -scenes ff \
+               -to [get_pins -of_objects [get_cells u_tile_*]]]
+  if {![llength $paths]} {
+    error "no hold path ends in a tile"
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+set before_tile_hold [tile_hold_worst]
+for {set round 0} {$round < 3} {incr round} {
+  set setup_floor [expr {min(0.0, [sta::worst_slack_scene ss max])}]
+  set round_swaps {}
+  foreach name [tile_hold_cells $tile_hold_margin] {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    if {$inst eq "NULL" || [set master [slower_master $inst]] eq "NULL"} {
+      continue
+    }
+    lappend round_swaps [list $inst [$inst getMaster]]
+    swap $inst $master
+  }
+  if {![llength $round_swaps]} {
+    break
+  }
+  if {[sta::worst_slack_scene ss max] < $setup_floor} {
+    foreach item $round_swaps {
+      lassign $item inst master
+      $inst swapMaster $master
+    }
+    set swaps [lrange $swaps 0 end-[llength $round_swaps]]
+    puts "hold round $round undone: setup fell below [expr {$setup_floor * $ps}] ps"
+    break
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Database, DEF and netlist
 # ----------------------------------------------------------------------------
 write_stage 6_final
@@ -121,6 +189,8 @@ append text [format "%-28s %10.1f ps\n" "setup worst slack before" $before_setup
 append text [format "%-28s %10.1f ps\n" "setup worst slack after" [expr {[sta::worst_slack_scene ss max] * $ps}]]
 append text [format "%-28s %10.1f ps\n" "hold worst slack before" $before_hold]
 append text [format "%-28s %10.1f ps\n" "hold worst slack after" [expr {[sta::worst_slack_scene ff min] * $ps}]]
+append text [format "%-28s %10.1f ps\n" "hold into tiles before" $before_tile_hold]
+append text [format "%-28s %10.1f ps\n" "hold into tiles after" [tile_hold_worst]]
 append text [format "%-28s %10d\n\n" "cells swapped" [llength $swaps]]
 foreach swap $swaps {
   append text [format "%-48s %-24s %s\n" {*}$swap]

@@ -133,8 +133,10 @@ export PINS_TILES             = {scan_in[0:7] scan_out[0:7] scan_in[32:39] scan_
 # Power grid
 # ----------------------------------------------------------------------------
 # Upright straps repeat with the tile columns: M5 14 times, M7 7 times and
-# M9 3 times a column, each with a pair centred in every channel. M6 and M8
-# are centred on the band.
+# M9 6 times a column, each with a pair centred in every channel. M6 and M8
+# are centred on the band. M8 and M9 carry no signals, so they are as wide
+# as the rules allow at half the first grid's pitch, which took the band's
+# static drop from 2.82% to 1.69% on the routed top of r11.
 PDN_SCRIPT                    = top_pdn
 LEVEL_PDN_VARS                = PDN_M7_WIDTH PDN_M7_SPACING PDN_M7_PITCH \
                                 PDN_M8_WIDTH PDN_M8_SPACING PDN_M8_PITCH \
@@ -151,12 +153,12 @@ export PDN_M6_PITCH           = 5.4
 export PDN_M7_WIDTH           = 0.544
 export PDN_M7_SPACING         = 0.256
 export PDN_M7_PITCH           = 10.368
-export PDN_M8_WIDTH           = 1.6
+export PDN_M8_WIDTH           = 2.0
 export PDN_M8_SPACING         = 0.8
-export PDN_M8_PITCH           = 24.192
-export PDN_M9_WIDTH           = 1.6
+export PDN_M8_PITCH           = 12.096
+export PDN_M9_WIDTH           = 2.0
 export PDN_M9_SPACING         = 0.8
-export PDN_M9_PITCH           = 24.192
+export PDN_M9_PITCH           = 12.096
 export PDN_SRAM_M5_WIDTH      = 0.12
 export PDN_SRAM_M5_PITCH      = 1.8
 export PDN_PIN_LAYER          = M9
@@ -264,8 +266,20 @@ export FILL_MASTERS           = $(filter-out DECAP%,$(FILL_CELLS))
 
 # The second route left one merge path 14 ps short of setup, after +40 ps at
 # global route. Cells on paths that still miss after the fill take a faster
-# flavour of the same size, which needs no new wire.
-FINISH_EXTRA_SCRIPT           = top_vt_swap
+# flavour of the same size, which needs no new wire, and the cells of paths
+# into the tiles with little hold take a slower one. Registers then take
+# their RTL names.
+FINISH_EXTRA_SCRIPT           = top_vt_swap top_rtl_names
+
+# ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+# The third route read -2.3 ps of hold at the fast corner from scan_in[69]
+# through three RVT hold buffers, which no flavour swap can slow further.
+# The ECO repairs hold below 5 ps on the finished top and routes it again,
+# and its database is the one handed off.
+export ECO_HOLD_MARGIN        = 5
+export ECO_ROUTE_THREADS      = 12
 
 # ----------------------------------------------------------------------------
 # Final report
@@ -280,5 +294,5 @@ export SLVT_SHARE_LIMIT       = 32
 # ----------------------------------------------------------------------------
 VIEWS_SCRIPT                  = top_views
 
-export FINAL_STAGE            = 6_final
+export FINAL_STAGE            = 6_1_eco
 export VIEW_SOURCE            = $(FINAL_STAGE)
