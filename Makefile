@@ -45,8 +45,10 @@ help:
 	@echo "                              and two overlapping SRAMs"
 	@echo "Sign-off:"
 	@echo "  make signoff                every level rebuilt to GDS, signed off and checked"
-	@echo "                              by the project's own scripts"
+	@echo "                              by the project's own scripts; SIGNOFF_RECORD=--record"
+	@echo "                              writes the sign-off figures to runs/signoff.csv"
 	@echo "  make flat-development       flat timing of the unrouted top, without its parasitics"
+	@echo "  make top-figure             doc/figures/top_route.png from the top's final database"
 
 # ----------------------------------------------------------------------------
 # Implementation stages
@@ -352,6 +354,16 @@ signoff-step-clock-slew:
 	        "set_max_transition, so the project sets no clock slew limit of its own" ;; \
 	   *) $(STEP) write clock-slew FAIL "cannot read constraints/*.sdc" ;; \
 	 esac
+
+# ----------------------------------------------------------------------------
+# Figures
+# ----------------------------------------------------------------------------
+# doc/figures/top_route.png is drawn from the top's hand-off database.
+.PHONY: top-figure
+top-figure:
+	LAYOUT_ODB=$(FINAL_top).odb \
+	LAYOUT_PNG=doc/figures/top_route.png LAYOUT_RESOLUTION=0.35 QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init -no_splash scripts/draw_layout.tcl
 
 # ----------------------------------------------------------------------------
 # Housekeeping
