@@ -68,22 +68,22 @@ registers. Each chain inverts at every flop.
 The registers are 32 bits wide at word-aligned byte addresses, as listed in the
 following table. Bits not named read as 0 and are ignored on writes.
 
-=======  ===============  =====  ===========  ===================================
-Offset   Name             Kind   Reset        Bits
-=======  ===============  =====  ===========  ===================================
-0x000    CONTROL          RW     0x00000000   [0] run
-0x004    STATUS           RO/W1C 0x00000000   [0] drained (RO), [1] mismatch,
-                                              [2] framing X, [3] framing Y,
-                                              [4] overflow, [5] nopeak (W1C)
-0x008    THRESHOLD        CFG    0x00000000   [9:0] plane X, [25:16] plane Y
-0x00C    WINDOW           CFG    0x00000000   [3:0] plane X, [19:16] plane Y
-0x010    MASS_REF         CFG    0x00000000   [15:0] reference mass
-0x020    EVENT_COUNT      RO     0x00000000   [15:0] trigger words sent
-0x024    FRAMING_COUNT    RO     0x00000000   [15:0] plane X, [31:16] plane Y
-0x028    MISMATCH_COUNT   RO     0x00000000   [15:0] mismatched cluster words
-0x02C    OVERFLOW_COUNT   RO     0x00000000   [15:0] clusters dropped, overflow
-0x030    NOPEAK_COUNT     RO     0x00000000   [15:0] clusters dropped, no peak
-=======  ===============  =====  ===========  ===================================
+=======  ===============  ======  ===========  ===================================
+Offset   Name             Kind    Reset        Bits
+=======  ===============  ======  ===========  ===================================
+0x000    CONTROL          RW      0x00000000   [0] run
+0x004    STATUS           RO/W1C  0x00000000   [0] drained (RO), [1] mismatch,
+                                               [2] framing X, [3] framing Y,
+                                               [4] overflow, [5] nopeak (W1C)
+0x008    THRESHOLD        CFG     0x00000000   [9:0] plane X, [25:16] plane Y
+0x00C    WINDOW           CFG     0x00000000   [3:0] plane X, [19:16] plane Y
+0x010    MASS_REF         CFG     0x00000000   [15:0] reference mass
+0x020    EVENT_COUNT      RO      0x00000000   [15:0] trigger words sent
+0x024    FRAMING_COUNT    RO      0x00000000   [15:0] plane X, [31:16] plane Y
+0x028    MISMATCH_COUNT   RO      0x00000000   [15:0] mismatched cluster words
+0x02C    OVERFLOW_COUNT   RO      0x00000000   [15:0] clusters dropped, overflow
+0x030    NOPEAK_COUNT     RO      0x00000000   [15:0] clusters dropped, no peak
+=======  ===============  ======  ===========  ===================================
 
 Kinds: RW can be written at any time. CFG can be written only while
 ``STATUS.drained`` is 1. W1C bits are cleared by writing 1. RO cannot be

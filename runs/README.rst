@@ -23,6 +23,7 @@ r08     5baa065     top    global route      +1.5    0       -6.6   0         - 
 r09     5baa065     top    routed, sign-off  -14.9   -15.1   -10.0  0         0      5,534       r09_top_route_signoff.rst
 r10     6d623ed     top    routed            +1.7    0       0.0    0         0      -           r10_top_second_route.rst
 r11     0c9c7e5     top    routed, sign-off  +1.7    0       0.0    0         0      5,602       r11_top_flavour_swap_signoff.rst
+r12     be5fd19     top    ECO, sign-off     +10.6   0       +3.4   0         0      5,633       r12_top_grid_scan_names.rst
 ======  ==========  =====  ================  ======  ======  =====  ========  =====  ==========  ======================================
 
 The RTL was frozen at commit 29921e1, after the assertions were armed only

@@ -1,6 +1,6 @@
-=====================================
+=========================================
 r03: tile clock tree, cloning and routing
-=====================================
+=========================================
 
 The placed tile of r02 was taken through cloning, clock tree synthesis,
 shift-mode hold repair, global and detailed routing, antenna repair, fill and

@@ -1,6 +1,6 @@
-=====================================
+===========================================================
 r05: top placement with twelve chains and routed tile views
-=====================================
+===========================================================
 
 The top was rebuilt from synthesis after its own chains went from ten to
 twelve (commit 09bd2c3), with the tile timed by views written from the routed

@@ -1,6 +1,6 @@
-=====================================
+============================================
 r07: top placement with a taller feeder band
-=====================================
+============================================
 
 The top was resynthesized after the RTL's assertion guards changed (36,063
 cells, 32,774 of them logic) and placed first on the floorplan of r05, with

@@ -1,6 +1,6 @@
-=====================================
+==============================================
 r08: top cloning, clock trees and global route
-=====================================
+==============================================
 
 The placed top of r07 went through its back-end stages to global route
 (``make top-clone``, ``make top-cts``, ``make top-global-route``). The

@@ -1,6 +1,6 @@
-=====================================
+================================================
 r09: first routed top and its whole sign-off run
-=====================================
+================================================
 
 The top of r08 was routed, filled and streamed with the tile's GDS merged
 (``make top-finish``, ``make top-spef``, ``make top-final-report``), from the

@@ -1,6 +1,6 @@
-=====================================
+==========================================
 r10: top clock tree and route, second pass
-=====================================
+==========================================
 
 The first routed top (r09) was also checked with sign-off's layout, timing,
 structure and size groups (``signoff run signoff/p0f_top.toml --only ...

@@ -1,6 +1,6 @@
-=====================================
+==================================================================
 r11: flavour swaps after the fill, and the second route signed off
-=====================================
+==================================================================
 
 The second route of r10 was finished (``make top-finish``), reported
 (``make top-final-report``), extracted and handed off (``make top-spef``,

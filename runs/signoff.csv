@@ -13,15 +13,15 @@ p0f_tile,synth_cells,20418
 p0f_tile,timed_endpoints,12034
 p0f_tile,wire_length_um,98657.8
 p0f_top,bench_event_interval_cycles,16
-p0f_top,cell_area_um2,5601.93
+p0f_top,cell_area_um2,5632.87
 p0f_top,core_area_um2,59834.9
 p0f_top,die_area_um2,60999.5
 p0f_top,excepted_endpoints,0
 p0f_top,exceptions,2
-p0f_top,hold_slack_ns,0.002644
+p0f_top,hold_slack_ns,0.003412
 p0f_top,period_ns,0.941
-p0f_top,power_mw,89.7306
-p0f_top,setup_slack_ns,0.001661
+p0f_top,power_mw,89.8439
+p0f_top,setup_slack_ns,0.010596
 p0f_top,synth_cells,36063
 p0f_top,timed_endpoints,25352
-p0f_top,wire_length_um,422876
+p0f_top,wire_length_um,443228
