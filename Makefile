@@ -73,27 +73,30 @@ tile-check: tile-place
 tile-check-constraints: tile-place
 	@$(STAGE_MAKE) LEVEL=tile check-constraints
 
-tile-check-negative: tile-place
-	@mkdir -p build/tile/logs
-	@if $(STAGE_MAKE) LEVEL=tile SETTINGS=tests/cases/tile_pin_north.mk check-floorplan \
-	     > build/tile/logs/check_negative.log 2>&1; then \
-	   echo "FAIL: check_floorplan accepted a port on the north edge"; exit 1; \
+# A check run on a bad input must fail, and with the expected FAIL line.
+# $(1) check, $(2) command, $(3) log, $(4) expected line, $(5) the bad input
+comma := ,
+define expect_rejection
+	@if $(strip $(2)) >> $(strip $(3)) 2>&1; then \
+	   echo "FAIL: $(1) accepted $(strip $(5))"; exit 1; \
 	 fi
-	@grep -q '^FAIL .*scan_en.*north' build/tile/logs/check_negative.log \
-	  || { echo "FAIL: check_floorplan failed for another reason"; \
-	       tail -20 build/tile/logs/check_negative.log; exit 1; }
-	@echo "PASS: check_floorplan rejects a port on the north edge"
+	@grep -q '$(strip $(4))' $(strip $(3)) \
+	  || { echo "FAIL: $(1) failed for another reason"; tail -20 $(strip $(3)); exit 1; }
+	@echo "PASS: $(1) rejects $(strip $(5))"
+endef
+
+tile-check-negative: tile-place
+	@mkdir -p build/tile/logs && rm -f build/tile/logs/check_negative.log
+	$(call expect_rejection,check_floorplan,\
+	  $(STAGE_MAKE) LEVEL=tile SETTINGS=tests/cases/tile_pin_north.mk check-floorplan,\
+	  build/tile/logs/check_negative.log,^FAIL .*scan_en.*north,a port on the north edge)
 
 tile-check-constraints-negative: tile-place
-	@mkdir -p build/tile/logs
-	@if $(STAGE_MAKE) LEVEL=tile SETTINGS=tests/cases/tile_unmatched_port.mk check-constraints \
-	     > build/tile/logs/check_constraints_negative.log 2>&1; then \
-	   echo "FAIL: check_placed accepted a constraint that matches nothing"; exit 1; \
-	 fi
-	@grep -q '^FAIL func: queries: .*bc_photons' build/tile/logs/check_constraints_negative.log \
-	  || { echo "FAIL: check_placed failed for another reason"; \
-	       tail -20 build/tile/logs/check_constraints_negative.log; exit 1; }
-	@echo "PASS: check_placed rejects a constraint that matches nothing"
+	@mkdir -p build/tile/logs && rm -f build/tile/logs/check_constraints_negative.log
+	$(call expect_rejection,check_placed,\
+	  $(STAGE_MAKE) LEVEL=tile SETTINGS=tests/cases/tile_unmatched_port.mk check-constraints,\
+	  build/tile/logs/check_constraints_negative.log,^FAIL func: queries: .*bc_photons,\
+	  a constraint that matches nothing)
 
 ci-tile: tile-place tile-report tile-check-constraints tile-check-constraints-negative \
          tile-check tile-check-negative
@@ -108,51 +111,33 @@ top-check-constraints: top-place
 	@$(STAGE_MAKE) LEVEL=top check-constraints
 
 top-check-negative: top-place
-	@mkdir -p build/top/logs
-	@if $(STAGE_MAKE) LEVEL=top SETTINGS=tests/cases/top_trig_west.mk check-floorplan \
-	     > build/top/logs/check_negative.log 2>&1; then \
-	   echo "FAIL: check_floorplan accepted trig_valid on the west edge"; exit 1; \
-	 fi
-	@grep -q '^FAIL settings: pin sides: .*trig_valid is set on the west edge' \
-	   build/top/logs/check_negative.log \
-	  || { echo "FAIL: check_floorplan failed for another reason"; \
-	       tail -20 build/top/logs/check_negative.log; exit 1; }
-	@echo "PASS: check_floorplan rejects trig_valid on the west edge"
-	@mkdir -p build/top/negative
+	@mkdir -p build/top/logs build/top/negative && rm -f build/top/logs/check_negative.log
+	$(call expect_rejection,check_floorplan,\
+	  $(STAGE_MAKE) LEVEL=top SETTINGS=tests/cases/top_trig_west.mk check-floorplan,\
+	  build/top/logs/check_negative.log,\
+	  ^FAIL settings: pin sides: .*trig_valid is set on the west edge,trig_valid on the west edge)
 	@GOOD_ODB=build/top/2_3_scan_swap.odb BAD_ODB=build/top/negative/2_3_tile_r0.odb \
 	  openroad -exit -no_init -no_splash -threads 4 tests/cases/top_tile_r0.tcl \
 	  > build/top/logs/check_negative_tile.log 2>&1
-	@if $(STAGE_MAKE) LEVEL=top CHECK_FLOORPLAN_ODB=build/top/negative/2_3_tile_r0.odb check-floorplan \
-	     >> build/top/logs/check_negative_tile.log 2>&1; then \
-	   echo "FAIL: check_floorplan accepted u_tile_5 unmirrored"; exit 1; \
-	 fi
-	@grep -q '^FAIL floorplan: tiles: u_tile_5 is R0, not MX' build/top/logs/check_negative_tile.log \
-	  || { echo "FAIL: check_floorplan failed for another reason"; \
-	       tail -20 build/top/logs/check_negative_tile.log; exit 1; }
-	@echo "PASS: check_floorplan rejects a lower tile that is not mirrored"
+	$(call expect_rejection,check_floorplan,\
+	  $(STAGE_MAKE) LEVEL=top CHECK_FLOORPLAN_ODB=build/top/negative/2_3_tile_r0.odb check-floorplan,\
+	  build/top/logs/check_negative_tile.log,^FAIL floorplan: tiles: u_tile_5 is R0$(comma) not MX,\
+	  a lower tile that is not mirrored)
 
 top-check-constraints-negative: top-place
-	@mkdir -p build/top/logs build/top/negative
-	@if $(STAGE_MAKE) LEVEL=top SETTINGS=tests/cases/top_shift_unconstrained.mk check-constraints \
-	     > build/top/logs/check_constraints_negative.log 2>&1; then \
-	   echo "FAIL: check_placed accepted a shift SDC without the reset input's delay"; exit 1; \
-	 fi
-	@grep -q '^FAIL shift: check_setup: .*u_reset_tree.entry_q' build/top/logs/check_constraints_negative.log \
-	  || { echo "FAIL: check_placed failed for another reason"; \
-	       tail -20 build/top/logs/check_constraints_negative.log; exit 1; }
-	@echo "PASS: check_placed rejects a shift SDC that leaves rst_n unconstrained"
+	@mkdir -p build/top/logs build/top/negative && rm -f build/top/logs/check_constraints_negative.log
+	$(call expect_rejection,check_placed,\
+	  $(STAGE_MAKE) LEVEL=top SETTINGS=tests/cases/top_shift_unconstrained.mk check-constraints,\
+	  build/top/logs/check_constraints_negative.log,^FAIL shift: check_setup: .*u_reset_tree.entry_q,\
+	  a shift SDC that leaves rst_n unconstrained)
 	@GOOD_ODB=build/top/3_place.odb BAD_ODB=build/top/negative/3_place_sram_overlap.odb \
 	  openroad -exit -no_init -no_splash -threads 4 tests/cases/top_sram_overlap.tcl \
 	  > build/top/logs/check_constraints_negative_sram.log 2>&1
-	@if $(STAGE_MAKE) LEVEL=top CHECK_STAGE=negative/3_place_sram_overlap check-constraints \
-	     >> build/top/logs/check_constraints_negative_sram.log 2>&1; then \
-	   echo "FAIL: check_placed accepted two overlapping SRAMs"; exit 1; \
-	 fi
-	@grep -q '^FAIL placement: macros: u_front.u_geom_x.u_ram overlaps u_front.u_geom_y.u_ram' \
-	   build/top/logs/check_constraints_negative_sram.log \
-	  || { echo "FAIL: check_placed failed for another reason"; \
-	       tail -20 build/top/logs/check_constraints_negative_sram.log; exit 1; }
-	@echo "PASS: check_placed rejects two overlapping SRAMs"
+	$(call expect_rejection,check_placed,\
+	  $(STAGE_MAKE) LEVEL=top CHECK_STAGE=negative/3_place_sram_overlap check-constraints,\
+	  build/top/logs/check_constraints_negative_sram.log,\
+	  ^FAIL placement: macros: u_front.u_geom_x.u_ram overlaps u_front.u_geom_y.u_ram,\
+	  two overlapping SRAMs)
 
 # Sign-off's early run on the placed top, timed with the tile's views.
 ci-top-early: top-place

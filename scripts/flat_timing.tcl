@@ -136,8 +136,9 @@ if {$held_gates} {
 # Annotation
 # ----------------------------------------------------------------------------
 # A driver without a load (a clock tree's dummy load, or an input port that
-# the design leaves unread) has no wire to annotate. Without the top's parasitics, only nets inside the tiles are
-# judged, since every net across the boundary lacks its top part.
+# the design leaves unread) has no wire to annotate. Without the top's
+# parasitics, only nets inside the tiles are judged, since every net across
+# the boundary lacks its top part.
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 set unannotated {}
 set partial {}
@@ -158,16 +159,16 @@ foreach line [split $annotation \n] {
     continue
   }
   set pin [get_pins -quiet $name]
-  set net ""
   if {[llength $pin]} {
     set net [get_nets -quiet -of_objects $pin]
   } elseif {[llength [get_ports -quiet $name]]} {
     set net [get_nets -quiet $name]
+  } else {
+    set net unknown
   }
-  if {[llength $pin] || [llength [get_ports -quiet $name]]} {
-    if {$net in {"" NULL} || ![llength [get_pins -of_objects $net -filter "direction == input"]]} {
-      continue
-    }
+  if {$net in {"" NULL} ||
+      ($net ne "unknown" && ![llength [get_pins -of_objects $net -filter "direction == input"]])} {
+    continue
   }
   lappend $list $name
 }
