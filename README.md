@@ -43,7 +43,7 @@ The table below gives each target of the specification against the latest
 figure, the run that produced it (records in runs/) and the commit of that
 run's inputs. Figures marked *flow* come from the project's own OpenROAD
 reports or scripts, the others from `signoff`. CI passed all eleven of its steps on a
-clean clone of commit 61c3313 (31 minutes).
+clean clone of commit e97e312 (27 minutes of steps).
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
