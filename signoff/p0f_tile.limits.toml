@@ -3,7 +3,7 @@
 kind = "block"
 kit  = "asap7"
 
-# Ceiling on the synthesised size: twice the planned 26,000 cells
+# Size for the size check: twice the planned 26,000 cells
 cells = 52000
 
 [limits]
@@ -26,3 +26,8 @@ name           = ["clk"]
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at RTL freeze: 63.936 x 76.680 um, from 62% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 4903.0

@@ -3,7 +3,7 @@
 kind = "block"
 kit  = "asap7"
 
-# Ceiling on the top's own synthesised size: twice the planned 17,000 cells
+# Size for the size check: twice the planned 17,000 cells of the top's own logic
 cells = 34000
 
 [limits]
@@ -96,3 +96,9 @@ load_ff   = 4.0
 [[goal]]
 figure = "bench_event_interval_cycles"
 max    = 16.0
+
+# Outline at RTL freeze: 283.824 x 214.920 um, two rows of four tiles around
+# the feeder band
+[[goal]]
+figure = "die_area_um2"
+max    = 61000.0
