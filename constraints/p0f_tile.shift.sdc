@@ -22,13 +22,6 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
 # ----------------------------------------------------------------------------
-# Mode
-# ----------------------------------------------------------------------------
-# Held high in shift mode: every scan flop loads SI from its predecessor and
-# every clock gate is forced open.
-set_case_analysis 1 [get_ports scan_en]
-
-# ----------------------------------------------------------------------------
 # Port environment
 # ----------------------------------------------------------------------------
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs]
@@ -40,6 +33,8 @@ set_load 4 [concat [all_inputs] [all_outputs]]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
+# scan_en is not held by case analysis, so that its switching into and out
+# of shift is timed within its budget like any other input.
 set inputs  [all_inputs -no_clocks]
 set outputs [all_outputs]
 

@@ -28,13 +28,6 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_*]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_*]
 
 # ----------------------------------------------------------------------------
-# Mode
-# ----------------------------------------------------------------------------
-# Held high in shift mode: every scan flop loads SI from its predecessor and
-# every clock gate is forced open.
-set_case_analysis 1 [get_ports scan_en]
-
-# ----------------------------------------------------------------------------
 # Port environment
 # ----------------------------------------------------------------------------
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs]
@@ -56,6 +49,8 @@ set_input_delay  {*}$axi_outside -min 0    $axi_inputs
 set_output_delay {*}$axi_outside -max 5000 $axi_outputs
 set_output_delay {*}$axi_outside -min 0    $axi_outputs
 
+# scan_en is not held by case analysis, so that its switching into and out
+# of shift is timed within its budget like any other input.
 set inputs  [get_ports {rst_n scan_en scan_in* strip_*_valid strip_*_last strip_*_data* clus_valid clus_data*}]
 set outputs [get_ports {scan_out* strip_*_ready clus_ready trig_*}]
 set_input_delay  {*}$outside -max 5000 $inputs

@@ -7,12 +7,12 @@
 # ----------------------------------------------------------------------------
 CLONE_SCRIPT        ?= clone
 CTS_SCRIPT          ?= cts
-SHIFT_HOLD_SCRIPT   ?= tile_shift_hold
-GLOBAL_ROUTE_SCRIPT ?= tile_global_route
+SHIFT_HOLD_SCRIPT   ?= shift_hold
+GLOBAL_ROUTE_SCRIPT ?= global_route
 ROUTE_SCRIPT        ?= route
 FINISH_SCRIPT       ?= finish
 ECO_SCRIPT          ?= eco
-FINAL_REPORT_SCRIPT ?= tile_final_report
+FINAL_REPORT_SCRIPT ?= final_report
 SPEF_SCRIPT         ?= tile_spef
 
 # A level may add a script of its own after the cloning and scripts after
@@ -179,10 +179,10 @@ $(BUILD_DIR)/$(FINAL_STAGE).spef: $(STAMPS)/spef.sha
 # Hand-off
 # ----------------------------------------------------------------------------
 # The views of the final database, gathered under the names that the top's
-# integration reads. Both corners share the kit's one set of extraction rules,
-# so the two parasitics files hold the same values.
+# integration reads. Every corner shares the kit's one set of extraction
+# rules, so the three parasitics files hold the same values.
 HANDOFF       = build/views
-HANDOFF_FILES = $(foreach suffix,.gds .lef _ss.lib _tt.lib _ff.lib .v _ss.spef _ff.spef \
+HANDOFF_FILES = $(foreach suffix,.gds .lef _ss.lib _tt.lib _ff.lib .v _ss.spef _tt.spef _ff.spef \
                   .func.sdc .shift.sdc,$(HANDOFF)/$(DESIGN_NAME)$(suffix))
 
 $(HANDOFF)/$(DESIGN_NAME).gds:       $(BUILD_DIR)/$(FINAL_STAGE).gds
@@ -192,6 +192,7 @@ $(HANDOFF)/$(DESIGN_NAME)_ss.lib:    $(VIEWS)/$(DESIGN_NAME)_ss.lib
 $(HANDOFF)/$(DESIGN_NAME)_tt.lib:    $(VIEWS)/$(DESIGN_NAME)_tt.lib
 $(HANDOFF)/$(DESIGN_NAME)_ff.lib:    $(VIEWS)/$(DESIGN_NAME)_ff.lib
 $(HANDOFF)/$(DESIGN_NAME)_ss.spef:   $(BUILD_DIR)/$(FINAL_STAGE).spef
+$(HANDOFF)/$(DESIGN_NAME)_tt.spef:   $(BUILD_DIR)/$(FINAL_STAGE).spef
 $(HANDOFF)/$(DESIGN_NAME)_ff.spef:   $(BUILD_DIR)/$(FINAL_STAGE).spef
 $(HANDOFF)/$(DESIGN_NAME).func.sdc:  $(SDC_FILE)
 $(HANDOFF)/$(DESIGN_NAME).shift.sdc: $(SDC_SHIFT_FILE)

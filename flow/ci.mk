@@ -5,7 +5,8 @@
 SIGNOFF_CORES ?= 8
 
 .PHONY: model-test ci-top-function ci-tile-function ci-tile-early \
-        ci-pair-latency ci-scan-shift ci-top-scan-shift ci-four-state
+        ci-pair-latency ci-scan-shift ci-top-scan-shift ci-top-scan-shift-good \
+        ci-top-scan-shift-swap ci-four-state
 
 # ----------------------------------------------------------------------------
 # Model
@@ -43,10 +44,16 @@ ci-scan-shift: tile-place
 	scripts/scan_shift_sim tile --edit tests/cases/scan_swap.txt --expect-fail
 	scripts/scan_shift_sim tile --edit tests/cases/scan_drop.txt --expect-fail
 
-# The top's own chains and the tiles' chains through the placed top
-ci-top-scan-shift: top-place
+# The top's own chains and the tiles' chains through the placed top. The bad
+# input has a work folder of its own, so that make -j can run both at once.
+ci-top-scan-shift: ci-top-scan-shift-good ci-top-scan-shift-swap
+
+ci-top-scan-shift-good: top-place
 	scripts/scan_shift_sim top
-	scripts/scan_shift_sim top --edit tests/cases/scan_swap.txt --expect-fail
+
+ci-top-scan-shift-swap: top-place
+	scripts/scan_shift_sim top --edit tests/cases/scan_swap.txt --expect-fail \
+	  --out build/scan_shift/top_scan_swap
 
 ci-four-state:
 	scripts/four_state_sim

@@ -15,74 +15,6 @@ set limit $::env(CLONE_FANOUT)
 set most_copies $::env(CLONE_MAX_COPIES)
 
 # ----------------------------------------------------------------------------
-# Load trees
-# ----------------------------------------------------------------------------
-# The loads of a register are the pins reached through its buffer and
-# inverter tree, each with the number of inversions on the way.
-proc is_repeater {inst} {
-  return [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]
-}
-
-proc output_iterm {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return {}
-}
-
-# Fills the caller's leaves and repeaters lists.
-proc walk_tree {net inverted leaves_name repeaters_name} {
-  upvar 1 $leaves_name leaves $repeaters_name repeaters
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set output [output_iterm $inst]
-    if {[is_repeater $inst] && ![$inst isDoNotTouch] && $output ne "" && [$output getNet] ne "NULL"
-        && ![llength [[$output getNet] getBTerms]]} {
-      lappend repeaters $inst
-      set flip [regexp {^INV} [[$inst getMaster] getName]]
-      walk_tree [$output getNet] [expr {$inverted ^ $flip}] leaves repeaters
-      continue
-    }
-    lappend leaves [list $iterm $inverted]
-  }
-}
-
-proc pin_slack {pin kind} {
-  set value [get_property [get_pins $pin] slack_$kind]
-  return [expr {$value eq "" || abs($value) > 1e6 ? "inf" : $value}]
-}
-
-proc format_slack {value} {
-  return [expr {$value eq "inf" ? "-" : [format %.1f $value]}]
-}
-
-proc worst_slack {pins kind} {
-  set worst inf
-  foreach pin $pins {
-    set slack [pin_slack $pin $kind]
-    if {$slack ne "inf" && ($worst eq "inf" || $slack < $worst)} {
-      set worst $slack
-    }
-  }
-  return $worst
-}
-
-proc leaf_point {iterm} {
-  lassign [$iterm getAvgXY] found x y
-  if {!$found} {
-    set box [[$iterm getInst] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  }
-  return [list $x $y]
-}
-
-# ----------------------------------------------------------------------------
 # Candidates
 # ----------------------------------------------------------------------------
 set candidates {}
@@ -134,18 +66,6 @@ proc split_leaves {leaves count} {
                  [split_leaves [lrange $sorted $cut end] [expr {$count - $first}]]]
 }
 
-proc centroid {leaves} {
-  set sum_x 0
-  set sum_y 0
-  foreach leaf $leaves {
-    lassign [leaf_point [lindex $leaf 0]] x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  set count [llength $leaves]
-  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
-}
-
 proc distance {a b} {
   return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
@@ -160,26 +80,6 @@ proc distance {a b} {
 # Every copy thus drives one scan load besides its group, and the groups
 # are sized for that. Inverted leaves get an inverter of their own in each
 # group.
-proc is_chain_leaf {leaf} {
-  lassign $leaf iterm inverted
-  if {$inverted} {
-    return 0
-  }
-  if {[[$iterm getMTerm] getName] eq "SI"} {
-    return 1
-  }
-  set output [output_iterm [$iterm getInst]]
-  if {$output eq "" || [$output getNet] eq "NULL"} {
-    return 0
-  }
-  foreach bterm [[$output getNet] getBTerms] {
-    if {[string first "$::env(SCAN_OUT_PORT)\[" [$bterm getName]] == 0} {
-      return 1
-    }
-  }
-  return 0
-}
-
 set inverter [$db findMaster $::env(CLONE_INVERTER)]
 set clones {}
 set before {}
@@ -284,44 +184,8 @@ foreach candidate $candidates {
 # ----------------------------------------------------------------------------
 # The stitched list with each clone behind the copy before it, written
 # beside this stage's database for the shift simulation.
-set chains {}
-set file [open $build_dir/scan_chains.txt]
-foreach line [split [string trimright [read $file] "\n"] "\n"] {
-  if {[regexp {^chain (\S+ \S+) \d+$} $line -> ports]} {
-    lappend chains $ports {}
-  } elseif {[regexp {^  (\S+)$} $line -> flop] && [llength $chains]} {
-    set copies [expr {[dict exists $chain_of $flop] ? [dict get $chain_of $flop] : [list $flop]}]
-    lset chains end [concat [lindex $chains end] $copies]
-  } else {
-    error "scan_chains.txt: cannot read '$line'"
-  }
-}
-close $file
-
-set listing ""
-set listed 0
-foreach {ports flops} $chains {
-  if {[llength $flops] > $::env(SCAN_MAX_LENGTH)} {
-    error "chain [lindex $ports 0] is [llength $flops] flops long with its clones"
-  }
-  append listing "chain $ports [llength $flops]\n"
-  foreach flop $flops {
-    append listing "  $flop\n"
-  }
-  incr listed [llength $flops]
-}
-set scan_flops 0
-foreach inst [$block getInsts] {
-  if {[is_scan_flop [$inst getMaster]]} {
-    incr scan_flops
-  }
-}
-if {$listed != $scan_flops} {
-  error "the chain list holds $listed flops, the block $scan_flops"
-}
-set file [open $build_dir/scan_chains_cloned.txt w]
-puts -nonewline $file $listing
-close $file
+set chains [read_chain_list $build_dir/scan_chains.txt]
+write_chain_list $build_dir/scan_chains_cloned.txt [expand_chains $chains $chain_of]
 
 # ----------------------------------------------------------------------------
 # Repair and legalise
@@ -340,6 +204,17 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------------
+proc worst_pin_slack {pins kind} {
+  set worst inf
+  foreach pin $pins {
+    set slack [pin_slack $pin $kind]
+    if {$slack ne "inf" && ($worst eq "inf" || $slack < $worst)} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
 proc direct_loads {inst_name} {
   set net [[[ord::get_db_block] findInst $inst_name] findITerm QN]
   set net [$net getNet]
@@ -359,8 +234,8 @@ foreach item $before {
     lappend pins "[lindex $copy 0]/QN"
   }
   append text [format "%-50s %6d %6s %8s %8s %8s %8s\n" $name $loads "" \
-                 [format_slack $setup] [format_slack [worst_slack $pins max]] \
-                 [format_slack $hold] [format_slack [worst_slack $pins min]]]
+                 [format_slack $setup] [format_slack [worst_pin_slack $pins max]] \
+                 [format_slack $hold] [format_slack [worst_pin_slack $pins min]]]
   foreach copy [dict get $copies_of $name] {
     lassign $copy copy_name share
     append text [format "  %-48s %6d %6d %8s %8s %8s %8s\n" $copy_name $share [direct_loads $copy_name] \
@@ -372,5 +247,7 @@ append text [format "\n%-52s %6d\n" "registers cloned" [llength $before]]
 append text [format "%-52s %6d\n" "clones added" [llength $clones]]
 append text "\n[format_cell_summary [cell_summary]]"
 write_report clones.rpt $text
+
+write_copy_records clones.csv [file tail [info script]] [copy_records $before $copies_of]
 
 write_stage 4_1_clone

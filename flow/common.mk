@@ -5,7 +5,7 @@
 SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
-LEVEL    ?= tile
+export LEVEL ?= tile
 SETTINGS ?= flow/$(LEVEL)/config.mk
 
 ifeq ($(wildcard $(SETTINGS)),)
@@ -99,7 +99,7 @@ global_place_vars  = PLACE_DENSITY PLACE_PAD MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 
 scan_stitch_files = $(BUILD_DIR)/3_1_global_place.odb $(COMMON_TCL) \
                     $(FLOW_DIR)/$(SCAN_STITCH_SCRIPT).tcl
-scan_stitch_vars  = SCAN_IN_PORT SCAN_OUT_PORT SCAN_CHAINS SCAN_MAX_LENGTH
+scan_stitch_vars  = SCAN_IN_PORT SCAN_OUT_PORT SCAN_CHAINS SCAN_MAX_LENGTH SCAN_PIN_EDGE
 
 detail_place_files = $(BUILD_DIR)/3_2_scan_stitch.odb $(COMMON_TCL) \
                      $(FLOW_DIR)/$(DETAIL_PLACE_SCRIPT).tcl $(SDC_FILE) $(BLOCK_LIB_FILES)
@@ -202,7 +202,7 @@ VIEWS        = $(BUILD_DIR)/views
 VIEW_FILES   = $(VIEWS)/$(DESIGN_NAME).lef \
                $(foreach corner,ss tt ff,$(VIEWS)/$(DESIGN_NAME)_$(corner).lib)
 
-VIEWS_SCRIPT ?= tile_views
+VIEWS_SCRIPT ?= views
 views_files = $(BUILD_DIR)/$(VIEW_SOURCE).odb $(FLOW_DIR)/$(VIEWS_SCRIPT).tcl $(SDC_FILE)
 views_vars  = VIEW_SOURCE MAX_ROUTING_LAYER ASAP7_USE_VT
 

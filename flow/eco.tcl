@@ -9,16 +9,12 @@ if {[env_list LEVEL_TCL] ne ""} {
 
 read_stage 6_final
 set ::clock_tree_built 1
-read_constraints
-set_layers
-
-# The top's free scan enable gets five axi_clk cycles into axi_clk
-# registers, as in its clock tree and global route stages.
-if {[llength [get_clocks -quiet axi_clk]]} {
-  set enable [get_ports $::env(SCAN_ENABLE_PORT)]
-  set_multicycle_path -setup 5 -from $enable -to [get_clocks axi_clk]
-  set_multicycle_path -hold -end 4 -from $enable -to [get_clocks axi_clk]
+if {[info commands read_top_constraints] ne ""} {
+  read_top_constraints
+} else {
+  read_constraints
 }
+set_layers
 set_max_fanout $::env(CLONE_FANOUT) [current_design]
 set block [ord::get_db_block]
 set ps 1e12
@@ -88,11 +84,8 @@ repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
 repair_timing -hold -hold_margin [expr {[env_list ECO_HOLD_MARGIN] ne "" ? $::env(ECO_HOLD_MARGIN) : $::env(HOLD_MARGIN)}]
 
 # The top keeps its cells in the band and out of the channels.
-if {[info commands set_channel_blockages] ne ""} {
-  move_into_band
-  set_channel_blockages hard
-  detailed_placement
-  set_channel_blockages soft
+if {[info commands legalize_in_band] ne ""} {
+  legalize_in_band -no_mirroring
 } else {
   detailed_placement
 }
@@ -154,5 +147,8 @@ write_spef $spef
 read_spef -corner ss $spef
 read_spef -corner ff $spef
 append text "\n[timing_lines "End, extracted parasitics, flow constraints"]"
+if {[info procs port_register_spread] ne ""} {
+  append text "\nClock arrival at port registers, ss\n[port_register_spread "after the ECO"]"
+}
 append text "\n[format_cell_summary [cell_summary]]"
 write_report 6_2_eco.rpt $text

@@ -15,22 +15,7 @@ set ps [expr {1e12}]
 # ----------------------------------------------------------------------------
 # Slack
 # ----------------------------------------------------------------------------
-set setup_wns [expr {min(0.0, [sta::worst_slack_scene ss max]) * $ps}]
-set setup_tns [expr {[sta::total_negative_slack_scene_cmd ss max] * $ps}]
-set setup_ws  [expr {[sta::worst_slack_scene ss max] * $ps}]
-set hold_ws   [expr {[sta::worst_slack_scene ff min] * $ps}]
-set hold_tns  [expr {[sta::total_negative_slack_scene_cmd ff min] * $ps}]
-set setup_failing [llength [find_timing_paths -path_delay max -scenes ss -slack_max 0 \
-                              -group_path_count 100000 -endpoint_path_count 1]]
-set hold_failing  [llength [find_timing_paths -path_delay min -scenes ff -slack_max 0 \
-                              -group_path_count 100000 -endpoint_path_count 1]]
-
-report_checks -path_delay max -scenes ss -group_path_count 20 -endpoint_path_count 1 \
-  -format full_clock_expanded -fields {fanout capacitance slew} -digits 1 \
-  > $reports_dir/3_place_setup_paths.rpt
-report_checks -path_delay min -scenes ff -group_path_count 20 -endpoint_path_count 1 \
-  -format full_clock_expanded -fields {fanout capacitance slew} -digits 1 \
-  > $reports_dir/3_place_hold_paths.rpt
+set figures [slack_figures 3_place]
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -109,14 +94,7 @@ set counts [cell_summary]
 set die  [$block getDieArea]
 set core [$block getCoreArea]
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
-set tap_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[regexp {^TAPCELL} [$master getName]]} {
-    set tap_area [expr {$tap_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
-  }
-}
-set utilization [expr {100.0 * ([dict get $counts area] + $tap_area) / $core_area}]
+set utilization [expr {100.0 * ([dict get $counts area] + [dict get $counts tap_area]) / $core_area}]
 
 # ----------------------------------------------------------------------------
 # Grid drop
@@ -157,14 +135,7 @@ append text [format "%-28s %10.3f x %.3f um\n" "die" [microns [$die dx]] [micron
 append text [format "%-28s %10.3f x %.3f um\n" "core" [microns [$core dx]] [microns [$core dy]]]
 append text [format "%-28s %10.1f %%\n" "utilization with taps" $utilization]
 append text "\nTiming, placement parasitics, SDC as written\n"
-append text [format "%-28s %10.1f ps  (%.1f %% of the period)\n" "setup worst slack, ss" $setup_ws \
-               [expr {100.0 * $setup_ws / $period}]]
-append text [format "%-28s %10.1f ps\n" "setup WNS, ss" $setup_wns]
-append text [format "%-28s %10.1f ps\n" "setup TNS, ss" $setup_tns]
-append text [format "%-28s %10d\n" "setup failing endpoints" $setup_failing]
-append text [format "%-28s %10.1f ps\n" "hold worst slack, ff" $hold_ws]
-append text [format "%-28s %10.1f ps\n" "hold TNS, ff" $hold_tns]
-append text [format "%-28s %10d\n" "hold failing endpoints" $hold_failing]
+append text [format_slack_figures $figures $period]
 append text "\nWorst setup slack by endpoint stage, ss\n$stage_text"
 append text "\nStart and end stages of the 200 worst setup endpoints, ss\n$pair_text"
 append text "\nGrid drop estimate\n$drop_text"

@@ -16,7 +16,7 @@ set block [ord::get_db_block]
 # A chain holds flops of one clock. The root is found by walking back from
 # the clock pin through buffers, inverters and clock gates to a port. Flops
 # inside hardened blocks are not touched: their chains run on the block's
-# own scan ports.
+# own scan ports, which connect straight to the level's.
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -111,20 +111,53 @@ if {[env_list SCAN_CLOCK_CHAINS] ne ""} {
   }
 }
 
+# ----------------------------------------------------------------------------
+# Copies
+# ----------------------------------------------------------------------------
+# A level can define scan_copies, the copies that a flop will get from the
+# stages after placement. They sit behind the flop in its chain, so the
+# chains of such a level are balanced by copies, not flops.
+set weighted [expr {[info commands scan_copies] ne ""}]
+set weights [dict create]
+dict for {root flops} $groups {
+  foreach flop $flops {
+    dict set weights $flop [expr {$weighted ? [scan_copies $flop] : 1}]
+  }
+}
+
+proc total_weight {flops} {
+  set total 0
+  foreach flop $flops {
+    incr total [dict get $::weights $flop]
+  }
+  return $total
+}
+
 # Each clock's ports follow in share order from the level's first chain.
 set port_index [expr {[env_list SCAN_FIRST_CHAIN] ne "" ? $::env(SCAN_FIRST_CHAIN) : 0}]
 set first_port [dict create]
-set count_text [format "%-10s %8s %8s %8s %10s\n" clock flops chains needed "per chain"]
+if {$weighted} {
+  set count_text [format "%-10s %8s %8s %8s %8s %10s\n" clock flops copies chains needed "per chain"]
+} else {
+  set count_text [format "%-10s %8s %8s %8s %10s\n" clock flops chains needed "per chain"]
+}
 set shortfall {}
 dict for {root count} $shares {
   dict set first_port $root $port_index
   incr port_index $count
   set flops [expr {[dict exists $groups $root] ? [llength [dict get $groups $root]] : 0}]
-  set needed [expr {int(ceil(double($flops) / $limit))}]
-  append count_text [format "%-10s %8d %8d %8d %10d\n" $root $flops $count $needed \
-                       [expr {int(ceil(double($flops) / $count))}]]
+  set copies [expr {$flops ? [total_weight [dict get $groups $root]] : 0}]
+  set needed [expr {int(ceil(double($copies) / $limit))}]
+  set per_chain [expr {int(ceil(double($copies) / $count))}]
+  if {$weighted} {
+    append count_text [format "%-10s %8d %8d %8d %8d %10d\n" $root $flops $copies $count $needed $per_chain]
+    set held "$copies flops with their copies"
+  } else {
+    append count_text [format "%-10s %8d %8d %8d %10d\n" $root $flops $count $needed $per_chain]
+    set held "$flops flops"
+  }
   if {$needed > $count} {
-    lappend shortfall "$root has $flops flops, which need $needed chains of at most $limit, not $count"
+    lappend shortfall "$root has $held, which need $needed chains of at most $limit, not $count"
   }
 }
 foreach message $shortfall {
@@ -134,9 +167,9 @@ foreach message $shortfall {
 # ----------------------------------------------------------------------------
 # Order by location
 # ----------------------------------------------------------------------------
-# Flops are cut into strips of equal count along the scan edge. Each chain
-# climbs the west half of its strip away from the edge and returns down the
-# east half, so that both of its ends lie at the edge.
+# Flops are cut into strips of equal count, or of equal copies, along the
+# scan edge. Each chain climbs the west half of its strip away from the edge
+# and returns down the east half, so that both of its ends lie at the edge.
 proc centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -157,6 +190,32 @@ if {$edge ni {south north}} {
 set away [expr {$edge eq "south" ? "-increasing" : "-decreasing"}]
 set back [expr {$edge eq "south" ? "-decreasing" : "-increasing"}]
 
+# First and last index of each strip in a list sorted along the edge. A
+# strip of copies ends at the flop that reaches its share of the total.
+proc strip_bounds {placed count} {
+  set size [llength $placed]
+  set bounds {}
+  if {!$::weighted} {
+    for {set strip 0} {$strip < $count} {incr strip} {
+      lappend bounds [list [expr {$strip * $size / $count}] [expr {($strip + 1) * $size / $count - 1}]]
+    }
+    return $bounds
+  }
+  set total [total_weight [lmap item $placed {lindex $item 0}]]
+  set first 0
+  set cut 1
+  set sum 0
+  for {set index 0} {$index < $size} {incr index} {
+    incr sum [dict get $::weights [lindex $placed $index 0]]
+    if {$sum * $count >= $cut * $total || $index == $size - 1} {
+      lappend bounds [list $first $index]
+      set first [expr {$index + 1}]
+      incr cut
+    }
+  }
+  return $bounds
+}
+
 set chains {}
 dict for {root count} $shares {
   if {![dict exists $groups $root]} {
@@ -167,11 +226,13 @@ dict for {root count} $shares {
     lappend placed [list $flop {*}[centre $flop]]
   }
   set placed [lsort -integer -index 1 $placed]
-  set size [llength $placed]
+  set bounds [strip_bounds $placed $count]
+  if {[llength $bounds] != $count} {
+    error "$root: [llength $bounds] strips for $count chains"
+  }
   set strips {}
-  for {set strip 0} {$strip < $count} {incr strip} {
-    set first [expr {$strip * $size / $count}]
-    set last  [expr {($strip + 1) * $size / $count - 1}]
+  foreach bound $bounds {
+    lassign $bound first last
     set members [lrange $placed $first $last]
     set half [expr {[llength $members] / 2}]
     set west [lsort -integer -index 2 $away [lrange $members 0 [expr {$half - 1}]]]
@@ -292,7 +353,12 @@ proc drive_port {bterm net index last} {
 }
 
 set listing ""
-set text [format "%-6s %-8s %-13s %-14s %8s %12s\n" chain clock "scan in" "scan out" flops "length um"]
+if {$weighted} {
+  set text [format "%-6s %-8s %-13s %-14s %8s %8s %12s\n" chain clock "scan in" "scan out" flops \
+              copies "length um"]
+} else {
+  set text [format "%-6s %-8s %-13s %-14s %8s %12s\n" chain clock "scan in" "scan out" flops "length um"]
+}
 foreach chain [lsort -integer -index 0 $chains] {
   lassign $chain index root in out order
   set net [input_net [$block findBTerm $in]]
@@ -312,8 +378,13 @@ foreach chain [lsort -integer -index 0 $chains] {
   }
   drive_port [$block findBTerm $out] $net $index $previous
 
-  append text [format "%-6d %-8s %-13s %-14s %8d %12.1f\n" \
-                 $index $root $in $out [llength $order] [microns $length]]
+  if {$weighted} {
+    append text [format "%-6d %-8s %-13s %-14s %8d %8d %12.1f\n" \
+                   $index $root $in $out [llength $order] [total_weight $order] [microns $length]]
+  } else {
+    append text [format "%-6d %-8s %-13s %-14s %8d %12.1f\n" \
+                   $index $root $in $out [llength $order] [microns $length]]
+  }
   append listing "chain $in $out [llength $order]\n"
   foreach flop $order {
     append listing "  [$flop getName]\n"

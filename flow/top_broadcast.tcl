@@ -15,47 +15,8 @@ set block [ord::get_db_block]
 set geometry [floorplan_geometry]
 
 # ----------------------------------------------------------------------------
-# Load trees
+# Columns
 # ----------------------------------------------------------------------------
-# Loads of a register through its buffer and inverter tree, each with the
-# number of inversions on the way, as for the general cloning.
-proc is_repeater {inst} {
-  return [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]
-}
-
-proc output_iterm {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return {}
-}
-
-proc walk_tree {net inverted leaves_name repeaters_name} {
-  upvar 1 $leaves_name leaves $repeaters_name repeaters
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set output [output_iterm $inst]
-    if {[is_repeater $inst] && $output ne "" && [$output getNet] ne "NULL"
-        && ![llength [[$output getNet] getBTerms]]} {
-      lappend repeaters $inst
-      set flip [regexp {^INV} [[$inst getMaster] getName]]
-      walk_tree [$output getNet] [expr {$inverted ^ $flip}] leaves repeaters
-      continue
-    }
-    lappend leaves [list $iterm $inverted]
-  }
-}
-
-proc pin_slack {pin kind} {
-  set value [get_property [get_pins $pin] slack_$kind]
-  return [expr {$value eq "" || abs($value) > 1e6 ? "-" : [format %.1f $value]}]
-}
-
 # Column of a tile pin, or -1 for any other load.
 proc leaf_column {iterm} {
   set inst [$iterm getInst]
@@ -69,18 +30,6 @@ proc leaf_column {iterm} {
     }
   }
   error "[$inst getName] stands in no column"
-}
-
-proc centroid {leaves} {
-  set sum_x 0
-  set sum_y 0
-  foreach leaf $leaves {
-    lassign [[lindex $leaf 0] getAvgXY] found x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  set count [llength $leaves]
-  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
 }
 
 # ----------------------------------------------------------------------------
@@ -120,33 +69,17 @@ puts "[llength $candidates] registers drive tiles in more than one column"
 # the last copy. The original keeps its other loads outside the tiles and
 # the column nearest to it. Inverted loads get an inverter of their own in
 # each column.
-proc is_chain_leaf {leaf} {
-  lassign $leaf iterm inverted
-  if {$inverted} {
-    return 0
-  }
-  if {[[$iterm getMTerm] getName] eq "SI"} {
-    return 1
-  }
-  set output [output_iterm [$iterm getInst]]
-  if {$output eq "" || [$output getNet] eq "NULL"} {
-    return 0
-  }
-  foreach bterm [[$output getNet] getBTerms] {
-    if {[string first "$::env(SCAN_OUT_PORT)\[" [$bterm getName]] == 0} {
-      return 1
-    }
-  }
-  return 0
-}
-
 set inverter [$db findMaster $::env(CLONE_INVERTER)]
 set before {}
 set copies_of [dict create]
 foreach candidate $candidates {
   lassign $candidate original groups repeaters
   set name [$original getName]
-  lappend before [list $name [pin_slack "$name/QN" max] [pin_slack "$name/QN" min]]
+  set loads 0
+  dict for {column leaves} $groups {
+    incr loads [llength $leaves]
+  }
+  lappend before [list $name $loads [pin_slack "$name/QN" max] [pin_slack "$name/QN" min]]
 
   dict for {column leaves} $groups {
     foreach leaf $leaves {
@@ -240,47 +173,12 @@ foreach candidate $candidates {
 # Chain list
 # ----------------------------------------------------------------------------
 # Each original is followed by its copies in the list of the cloning stage.
-set chains {}
-set file [open $::env(BUILD_DIR)/scan_chains_cloned.txt]
-foreach line [split [string trimright [read $file] "\n"] "\n"] {
-  if {[regexp {^chain (\S+ \S+) \d+$} $line -> ports]} {
-    lappend chains $ports {}
-  } elseif {[regexp {^  (\S+)$} $line -> flop] && [llength $chains]} {
-    set members [list $flop]
-    if {[dict exists $copies_of $flop]} {
-      set members [lmap copy [dict get $copies_of $flop] {lindex $copy 0}]
-    }
-    lset chains end [concat [lindex $chains end] $members]
-  } else {
-    error "scan_chains_cloned.txt: cannot read '$line'"
-  }
+set chain_of [dict create]
+dict for {name copies} $copies_of {
+  dict set chain_of $name [lmap copy $copies {lindex $copy 0}]
 }
-close $file
-
-set listing ""
-set listed 0
-foreach {ports flops} $chains {
-  if {[llength $flops] > $::env(SCAN_MAX_LENGTH)} {
-    error "chain [lindex $ports 0] is [llength $flops] flops long with its column copies"
-  }
-  append listing "chain $ports [llength $flops]\n"
-  foreach flop $flops {
-    append listing "  $flop\n"
-  }
-  incr listed [llength $flops]
-}
-set scan_flops 0
-foreach inst [$block getInsts] {
-  if {[is_scan_flop [$inst getMaster]]} {
-    incr scan_flops
-  }
-}
-if {$listed != $scan_flops} {
-  error "the chain list holds $listed flops, the block $scan_flops"
-}
-set file [open $::env(BUILD_DIR)/scan_chains_cloned.txt w]
-puts -nonewline $file $listing
-close $file
+set chains [read_chain_list $build_dir/scan_chains_cloned.txt]
+write_chain_list $build_dir/scan_chains_cloned.txt [expand_chains $chains $chain_of]
 
 # ----------------------------------------------------------------------------
 # Repair and legalise
@@ -303,16 +201,20 @@ append text [format "%-46s %6s %6s %8s %8s %8s %8s\n" register column loads \
                setup setup hold hold]
 append text [format "%-46s %6s %6s %8s %8s %8s %8s\n" "" "" "" before after before after]
 foreach item $before {
-  lassign $item name setup hold
-  append text [format "%-46s %6s %6s %8s %8s %8s %8s\n" $name "" "" $setup "" $hold ""]
+  lassign $item name loads setup hold
+  append text [format "%-46s %6s %6s %8s %8s %8s %8s\n" $name "" "" [format_slack $setup] "" \
+                 [format_slack $hold] ""]
   foreach copy [dict get $copies_of $name] {
     lassign $copy copy_name column loads
     append text [format "  %-44s %6d %6d %8s %8s %8s %8s\n" $copy_name $column $loads \
-                   "" [pin_slack "$copy_name/QN" max] "" [pin_slack "$copy_name/QN" min]]
+                   "" [format_slack [pin_slack "$copy_name/QN" max]] \
+                   "" [format_slack [pin_slack "$copy_name/QN" min]]]
   }
 }
 append text [format "\n%-48s %6d\n" "registers copied" [llength $before]]
 append text "\n[format_cell_summary [own_cell_summary]]"
 write_report 4_1_broadcast.rpt $text
+
+write_copy_records 4_1_broadcast.csv [file tail [info script]] [copy_records $before $copies_of]
 
 write_stage 4_1_clone

@@ -1,5 +1,5 @@
 # ============================================================================
-# top_common.tcl: floorplan geometry and counts of the top
+# top_common.tcl: floorplan geometry, counts and scan copies of the top
 # ============================================================================
 
 # ----------------------------------------------------------------------------
@@ -33,6 +33,19 @@ proc sram_of {wrapper} {
     error "wrapper $wrapper holds [llength $found] SRAMs"
   }
   return [lindex $found 0]
+}
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+# Into axi_clk registers the scan enable gets two of that clock's cycles,
+# 3.29 ns inside the level after the input delay, within the 4.97 ns of
+# sign-off's shift timing. Its hold check stays at the launch edge.
+proc read_top_constraints {} {
+  read_constraints
+  set enable [get_ports $::env(SCAN_ENABLE_PORT)]
+  set_multicycle_path -setup 2 -from $enable -to [get_clocks axi_clk]
+  set_multicycle_path -hold -end 1 -from $enable -to [get_clocks axi_clk]
 }
 
 # ----------------------------------------------------------------------------
@@ -179,33 +192,87 @@ proc set_channel_blockages {kind} {
   }
 }
 
-# Legalisation after a repair, with the channels closed to cells
-proc legalize_in_band {} {
+# Legalisation after a repair, with the channels closed to cells. A routed
+# block passes -no_mirroring, because a mirrored cell costs its nets their
+# wires.
+proc legalize_in_band {{option ""}} {
+  if {$option ni {"" -no_mirroring}} {
+    error "legalize_in_band: unknown option $option"
+  }
   move_into_band
   set_channel_blockages hard
   detailed_placement
-  optimize_mirroring
+  if {$option ne "-no_mirroring"} {
+    optimize_mirroring
+  }
   set_channel_blockages soft
   check_placement -verbose
   global_connect
 }
 
 # ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+# With M7 as its top layer, the global router takes M7 over a tile for a
+# shelf that no via reaches, since the tile obstructs M6, and routes the
+# south ports through the tiles' M3 instead. M8 is therefore given to the
+# router and taken away again by an obstruction over the die, which the
+# caller removes before the database is written.
+proc open_routing_shelf {} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set obstruction [odb::dbObstruction_create $block [[[ord::get_db] getTech] findLayer M8] \
+                     [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-M8
+  set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-M8
+  return $obstruction
+}
+
+# Repair at global route left two wire buffers beyond the legalizer's
+# default search, so it looks twice as far.
+proc legalize_far_into_band {} {
+  move_into_band
+  set_channel_blockages hard
+  detailed_placement -max_displacement {1000 200}
+  set_channel_blockages soft
+}
+
+# Each repair is legalised and the design routed again from scratch. An
+# incremental route after the slew repair took a net of six pins 40 um
+# apart from 28 guides to 108, and the worst setup slack from -38 ps to
+# -1,137 ps. Returns the last route's log.
+proc repair_global_route {} {
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
+  repair_timing -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN)
+  legalize_far_into_band
+  check_placement -verbose
+  global_connect
+
+  grt::clear_route_guides
+  tee -variable route_log [list \
+    global_route -congestion_iterations $::env(ROUTE_ITERATIONS) -verbose]
+
+  # The new route moved the worst setup slack from the repair's +40 ps to
+  # +1.5 ps, and the extracted layout read -14.9 ps. A second, smaller
+  # repair on the new route is taken up incrementally: at the adjustment of
+  # 0.10 the same database then read +40.9 ps of setup at global route.
+  estimate_parasitics -global_routing
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
+  repair_timing -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN)
+  global_route -start_incremental
+  legalize_far_into_band
+  tee -variable route_log {global_route -end_incremental -verbose}
+  check_placement -verbose
+  global_connect
+  return $route_log
+}
+
+# ----------------------------------------------------------------------------
 # Counts
 # ----------------------------------------------------------------------------
-# The top's own cells: the level's cells less the tiles and SRAMs, which
-# count as cells of no kind or flavour.
+# The top's own cells, the tiles and SRAMs aside
 proc own_cell_summary {} {
-  set counts [cell_summary]
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[is_block $inst]} {
-      set master [$inst getMaster]
-      dict incr counts cells -1
-      dict set counts area [expr {[dict get $counts area] -
-                                  [microns [$master getWidth]] * [microns [$master getHeight]]}]
-    }
-  }
-  return $counts
+  return [cell_summary own]
 }
 
 # Area covered by a list of rectangles {x0 y0 x1 y1}, overlaps counted once.
@@ -241,34 +308,198 @@ proc union_area {rectangles} {
 }
 
 # ----------------------------------------------------------------------------
-# Timing
+# Scan
 # ----------------------------------------------------------------------------
-# Worst and total slack at the slow corner (setup) and the fast corner
-# (hold) in ps, with the count of failing endpoints. The worst paths go to
-# NAME_setup_paths.rpt and NAME_hold_paths.rpt.
-proc slack_figures {name} {
-  set ps 1e12
-  set figures [dict create]
-  foreach {kind scene delay} {setup ss max hold ff min} {
-    dict set figures ${kind}_ws  [expr {[sta::worst_slack_scene $scene $delay] * $ps}]
-    dict set figures ${kind}_tns [expr {[sta::total_negative_slack_scene_cmd $scene $delay] * $ps}]
-    dict set figures ${kind}_failing [llength [find_timing_paths -path_delay $delay -scenes $scene \
-                                                 -slack_max 0 -group_path_count 100000 \
-                                                 -endpoint_path_count 1]]
-    report_checks -path_delay $delay -scenes $scene -group_path_count 20 -endpoint_path_count 1 \
-      -format full_clock_expanded -fields {fanout capacitance slew} -digits 1 \
-      > $::reports_dir/${name}_${kind}_paths.rpt
+# Functional loads and tile columns that a net's buffer and inverter tree
+# reaches, as {loads columns}. The next flop's scan input is no load, and a
+# column is known by the left edge of its tiles.
+proc fanout_tree {net} {
+  set loads 0
+  set columns {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_repeater $inst]} {
+      set output [output_iterm $inst]
+      if {$output ne "" && [$output getNet] ne "NULL"} {
+        lassign [fanout_tree [$output getNet]] more reached
+        incr loads $more
+        lappend columns {*}$reached
+      }
+      continue
+    }
+    if {[[$iterm getMTerm] getName] ne "SI"} {
+      incr loads
+    }
+    if {[is_tile $inst]} {
+      lappend columns [[$inst getBBox] xMin]
+    }
   }
-  return $figures
+  return [list $loads [lsort -unique $columns]]
 }
 
-proc format_slack_figures {figures} {
-  set text ""
-  foreach {kind scene} {setup ss hold ff} {
-    append text [format "%-28s %10.1f ps\n" "$kind worst slack, $scene" [dict get $figures ${kind}_ws]]
-    append text [format "%-28s %10.1f ps\n" "$kind TNS, $scene" [dict get $figures ${kind}_tns]]
-    append text [format "%-28s %10d\n" "$kind failing endpoints" [dict get $figures ${kind}_failing]]
+# Copies that a scan flop will have, which the stitch places behind it in
+# its chain. Cloning after placement copies a register over the fanout
+# limit, and the broadcast stage gives a register that drives tiles in
+# several columns a copy in each column but one.
+proc scan_copies {flop} {
+  set net [[$flop findITerm QN] getNet]
+  if {$net eq "NULL"} {
+    return 1
   }
-  return $text
+  lassign [fanout_tree $net] loads columns
+  set column_copies [expr {[llength $columns] > 1 ? [llength $columns] - 1 : 0}]
+  set fanout $::env(CLONE_FANOUT)
+  if {$loads <= $fanout} {
+    return [expr {1 + $column_copies}]
+  }
+  return [expr {min(int(ceil(double($loads) / ($fanout - 1))), $::env(CLONE_MAX_COPIES)) + $column_copies}]
 }
 
+# ----------------------------------------------------------------------------
+# Clock arrival at port registers
+# ----------------------------------------------------------------------------
+# Port budgets count from the mean clock arrival of all registers, so a
+# register on a port path must be clocked near that mean. The scan and AXI
+# ports are left out: shift mode allows 500 ps there, and axi_clk twice the
+# compute clock's tolerance.
+proc port_registers {} {
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {![regexp {^(scan_|axi_)} [get_name $port]]} {
+      lappend inputs $port
+    }
+  }
+  set outputs {}
+  foreach port [all_outputs] {
+    if {![regexp {^(scan_|axi_)} [get_name $port]]} {
+      lappend outputs $port
+    }
+  }
+  set cells {}
+  foreach path [find_timing_paths -from $inputs -path_delay max -scenes ss \
+                  -group_path_count 100000 -endpoint_path_count 1] {
+    lappend cells [get_cells -of_objects [get_property $path endpoint]]
+  }
+  foreach path [find_timing_paths -to $outputs -path_delay max -scenes ss \
+                  -group_path_count 100000 -endpoint_path_count 1] {
+    set startpoint [get_property $path startpoint]
+    if {![catch {get_cells -of_objects $startpoint} cell] && [llength $cell]} {
+      lappend cells $cell
+    }
+  }
+  set registers {}
+  foreach cell $cells {
+    set pin [get_pins -quiet [get_full_name $cell]/CLK]
+    if {[llength $pin] && [get_full_name [get_property $pin clocks]] eq "clk"} {
+      dict set registers [get_full_name $cell] $pin
+    }
+  }
+  return $registers
+}
+
+proc clk_mean_arrival {} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  return [expr {$sum / $count}]
+}
+
+# One line a stage: the port registers' clock arrival at the slow corner
+# against the mean of every clk register, in ps.
+proc port_register_spread {title} {
+  set mean [clk_mean_arrival]
+  set earliest 1e30
+  set latest -1e30
+  set registers [port_registers]
+  dict for {name pin} $registers {
+    set offset [expr {[get_property $pin arrival_max_rise] - $mean}]
+    if {$offset < $earliest} {
+      set earliest $offset
+      set early_name $name
+    }
+    if {$offset > $latest} {
+      set latest $offset
+      set late_name $name
+    }
+  }
+  return [format "%-28s %5d registers, mean %6.1f ps, from %6.1f (%s) to %+6.1f ps (%s)\n" \
+            $title [dict size $registers] $mean $earliest $early_name $latest $late_name]
+}
+
+# A port register clocked further than PORT_SKEW_TARGET from the mean tries
+# the nearby leaf nets whose registers are clocked closest to the mean, and
+# stays on the one that gives it the arrival nearest the mean. Each try is
+# timed, since a leaf's mean leaves out the wire to the moved register.
+proc balance_port_registers {} {
+  set block [ord::get_db_block]
+  set radius [expr {$::env(PORT_SKEW_RADIUS) * [$block getDbUnitsPerMicron]}]
+  set mean [clk_mean_arrival]
+
+  # Leaf nets and the mean clock arrival of their registers
+  set leaves {}
+  foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[is_register [[$iterm getInst] getMaster]]} {
+      dict lappend leaves [[$iterm getNet] getName] [get_property $pin arrival_max_rise]
+    }
+  }
+  set leaf_offset {}
+  dict for {net arrivals} $leaves {
+    set leaf_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    dict set leaf_offset $net [expr {abs($leaf_mean - $mean)}]
+  }
+
+  set moved {}
+  dict for {name pin} [port_registers] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {abs($arrival - $mean) <= $::env(PORT_SKEW_TARGET)} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set original [$iterm getNet]
+    lassign [$iterm getAvgXY] found x y
+    set candidates {}
+    dict for {net offset} $leaf_offset {
+      foreach driver [[$block findNet $net] getITerms] {
+        if {[$driver isOutputSignal]} {
+          lassign [$driver getAvgXY] found driver_x driver_y
+          if {abs($driver_x - $x) + abs($driver_y - $y) <= $radius} {
+            lappend candidates [list $net $offset]
+          }
+        }
+      }
+    }
+
+    # Each of the five best leaves is timed with the register on it.
+    set best $original
+    set best_offset [expr {abs($arrival - $mean)}]
+    foreach candidate [lrange [lsort -real -index 1 $candidates] 0 4] {
+      set net [$block findNet [lindex $candidate 0]]
+      if {$net eq $original} {
+        continue
+      }
+      $iterm disconnect
+      $iterm connect $net
+      estimate_parasitics -placement
+      set offset [expr {abs([get_property $pin arrival_max_rise] - $mean)}]
+      if {$offset < $best_offset} {
+        set best $net
+        set best_offset $offset
+      }
+    }
+    $iterm disconnect
+    $iterm connect $best
+    estimate_parasitics -placement
+    if {$best ne $original} {
+      lappend moved [format "%-48s %+6.1f ps  -> %-28s %+6.1f ps" $name [expr {$arrival - $mean}] \
+                       [$best getName] [expr {[get_property $pin arrival_max_rise] - $mean}]]
+    }
+  }
+  return $moved
+}

@@ -6,18 +6,6 @@ source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/top_common.tcl
 
 read_stage 4_1_clone
-
-# The flow gives the free scan enable ten clk cycles for setup and puts its
-# hold check back nine clk cycles. Into axi_clk registers those nine cycles
-# came out 8.5 ns too early, so paths into axi_clk get five of its own
-# cycles, with their hold check at the launch edge.
-proc read_top_constraints {} {
-  read_constraints
-  set enable [get_ports $::env(SCAN_ENABLE_PORT)]
-  set_multicycle_path -setup 5 -from $enable -to [get_clocks axi_clk]
-  set_multicycle_path -hold -end 4 -from $enable -to [get_clocks axi_clk]
-}
-
 read_top_constraints
 set_layers
 set_max_fanout $::env(CLONE_FANOUT) [current_design]
@@ -250,6 +238,23 @@ detailed_placement
 set_channel_blockages soft
 estimate_parasitics -placement
 
+# ----------------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------------
+# The builder balances the tree as a whole, and a register at a port can end
+# on a branch that is 35 ps late, which routing took to 48 ps against the
+# 47 ps limit. Such registers move to a nearby leaf, in up to three passes.
+set port_text [port_register_spread "before balancing"]
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set moved [balance_port_registers]
+  if {![llength $moved]} {
+    break
+  }
+  append port_text "pass $pass\n[join $moved \n]\n"
+  estimate_parasitics -placement
+}
+append port_text [port_register_spread "after balancing"]
+
 proc tree_lines {title} {
   set text ""
   foreach scene {ss ff} {
@@ -286,6 +291,8 @@ report_tns -digits 1
 
 append text [tree_lines "after repair"]
 append text [format "\n%-32s %8d\n" "clock buffers moved to sinks" $moved_buffers]
+append text "\nClock arrival at port registers, ss\n$port_text"
+append text [port_register_spread "after repair"]
 append text "\nDelay at the root of axi_clk\n$balance_text"
 append text "\nSRAM clock pins: instance, net feeding its buffer, distance to the nearest last buffer\n$sram_text"
 foreach scene {ss ff} {

@@ -85,14 +85,7 @@ foreach blockage [$block getBlockages] {
   }
 }
 set free_area [expr {$band_area - [union_area $kept_out]}]
-set tap_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[regexp {^TAPCELL} [$master getName]]} {
-    set tap_area [expr {$tap_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
-  }
-}
-set utilization [expr {100.0 * ([dict get $counts area] + $tap_area) / $free_area}]
+set utilization [expr {100.0 * ([dict get $counts area] + [dict get $counts tap_area]) / $free_area}]
 
 # ----------------------------------------------------------------------------
 # Grid drop

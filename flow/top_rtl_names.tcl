@@ -7,11 +7,12 @@ package require json
 
 # A register's output net can have several hierarchical names in the RTL, a
 # port of each module that it passes. ORFS synthesis names the register after
-# one of them, while a flattened reading of the RTL keeps the smallest. Where
-# the two differ, the RTL-to-netlist proof finds no partner for the register
-# or for its clones and copies, and every register that reads them is left
-# unproved. Registers, their copies and the copies' nets take the RTL's name
-# here, in the final database and in the synthesized netlist alike.
+# one of them, while a flattened reading of the RTL keeps the smallest.
+# Registers, their clones and column copies and the copies' nets take the
+# smallest name here, in the final database, its chain list and a copy of
+# the synthesized netlist, so that a register can be found under its RTL
+# name when a netlist is read against the RTL. The names alone do not decide
+# whether sign-off's RTL check pairs the clones and copies.
 set names_dir $build_dir/names
 file mkdir $names_dir
 set black_boxes {p0f_tile ICGx1_ASAP7_75t_L fakeram7_256x32 fakeram7_128x64}
@@ -165,22 +166,11 @@ puts "[dict size $renames] registers, $count instances and nets renamed"
 # Chain list
 # ----------------------------------------------------------------------------
 # Written ahead of the database, so that it is not newer than it.
-set file [open $build_dir/scan_chains_cloned.txt]
-set lines [split [string trimright [read $file] "\n"] "\n"]
-close $file
-set listing ""
-foreach line $lines {
-  if {[regexp {^  (\S+)$} $line -> flop]} {
-    append listing "  [escaped [renamed $renames $flop]]\n"
-  } elseif {[regexp {^chain \S+ \S+ \d+$} $line]} {
-    append listing "$line\n"
-  } else {
-    error "scan_chains_cloned.txt: cannot read '$line'"
-  }
+set chains {}
+foreach {ports flops} [read_chain_list $build_dir/scan_chains_cloned.txt] {
+  lappend chains $ports [lmap flop $flops {escaped [renamed $renames $flop]}]
 }
-set file [open $build_dir/scan_chains_final.txt w]
-puts -nonewline $file $listing
-close $file
+write_chain_list $build_dir/scan_chains_final.txt $chains
 
 write_stage 6_final
 write_def $build_dir/6_final.def

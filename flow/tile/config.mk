@@ -122,7 +122,7 @@ export SLEW_MARGIN            = 20
 # ----------------------------------------------------------------------------
 export LAYER_ADJUSTMENTS      = M2 0.50 M3 0.40 M4 0.20 M5 0.15 M6 0.15
 export ROUTE_ITERATIONS       = 50
-export ROUTE_THREADS          = 6
+export ROUTE_THREADS          = 12
 
 # ----------------------------------------------------------------------------
 # Finish

@@ -166,7 +166,6 @@ export PDN_PIN_LAYER          = M9
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
-SCAN_STITCH_SCRIPT            = top_scan_stitch
 LEVEL_SCAN_VARS               = SCAN_FIRST_CHAIN SCAN_CLOCK_CHAINS CLONE_FANOUT CLONE_MAX_COPIES
 
 export SCAN_ENABLE_PORT       = scan_en
@@ -218,7 +217,8 @@ export CLONE_INVERTER         = INVx2_ASAP7_75t_L
 # Clock tree
 # ----------------------------------------------------------------------------
 CTS_SCRIPT                    = top_cts
-LEVEL_CTS_VARS                = CTS_PIN_BUFFER CLOCK_DELAY_BUFFER CLOCK_BALANCE
+LEVEL_CTS_VARS                = CTS_PIN_BUFFER CLOCK_DELAY_BUFFER CLOCK_BALANCE \
+                                PORT_SKEW_TARGET PORT_SKEW_RADIUS
 
 export CTS_BUFFERS            = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export CTS_ROOT_BUFFER        = BUFx12_ASAP7_75t_L
@@ -235,6 +235,12 @@ export CLOCK_WIRE_LAYER       = M5
 export CLOCK_DELAY_BUFFER     = BUFx2_ASAP7_75t_L
 export CLOCK_BALANCE          = 10
 
+# Most offset of a port register's clock arrival from the mean of every clk
+# register after the tree, in ps, against sign-off's 47 ps, and the reach in
+# um for a leaf that it may move to.
+export PORT_SKEW_TARGET       = 15
+export PORT_SKEW_RADIUS       = 30
+
 # Margins for repair after the tree and at global route. The extracted
 # layout read hold 10 ps under the global route's figure, so the hold margin
 # is larger than the tile's.
@@ -245,16 +251,13 @@ export SLEW_MARGIN            = 20
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
-SHIFT_HOLD_SCRIPT             = top_shift_hold
-GLOBAL_ROUTE_SCRIPT           = top_global_route
-
 # With the flat 0.25 of placement, nets between the band's SRAMs took
 # detours along the die's edge below the tiles, and the worst setup slack
 # at global route came to -460 ps. With 0.10 on every layer the same
 # database read -13.7 ps.
 export LAYER_ADJUSTMENTS      = M2 0.10 M3 0.10 M4 0.10 M5 0.10 M6 0.10 M7 0.10
 export ROUTE_ITERATIONS       = 50
-export ROUTE_THREADS          = 6
+export ROUTE_THREADS          = 12
 
 # ----------------------------------------------------------------------------
 # Finish
@@ -284,7 +287,6 @@ export ECO_ROUTE_THREADS      = 12
 # ----------------------------------------------------------------------------
 # Final report
 # ----------------------------------------------------------------------------
-FINAL_REPORT_SCRIPT           = top_final_report
 FINAL_REPORT_MODES            = shift
 
 export SLVT_SHARE_LIMIT       = 32
@@ -292,7 +294,6 @@ export SLVT_SHARE_LIMIT       = 32
 # ----------------------------------------------------------------------------
 # Hand-off
 # ----------------------------------------------------------------------------
-VIEWS_SCRIPT                  = top_views
 
 export FINAL_STAGE            = 6_1_eco
 export VIEW_SOURCE            = $(FINAL_STAGE)

@@ -1,9 +1,12 @@
 # ============================================================================
-# top_shift_hold.tcl: hold repair of the top's scan shift paths
+# shift_hold.tcl: hold repair of the scan shift paths
 # ============================================================================
 
 source $::env(FLOW_DIR)/common.tcl
-source $::env(FLOW_DIR)/top_common.tcl
+if {[env_list LEVEL_TCL] ne ""} {
+  source $::env(LEVEL_TCL)
+}
+set top [expr {$::env(LEVEL) eq "top"}]
 
 read_stage 4_2_cts
 set_layers
@@ -22,13 +25,22 @@ estimate_parasitics -placement
 # Repair
 # ----------------------------------------------------------------------------
 # OpenSTA passes no clock through a gate whose test enable is held high, so
-# the merge's gated levels are unclocked here. Their scan paths were
-# repaired in the clock tree stage, where the enable is free.
+# the registers behind the gates (the tile's store slots, the top's merge
+# levels) are unclocked here. Their scan paths were repaired in the clock
+# tree stage, where the enable is free.
 set before [slack_figures 4_3_shift_before]
 
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 
-legalize_in_band
+# The top keeps its cells in the band and out of the channels.
+if {$top} {
+  legalize_in_band
+} else {
+  detailed_placement
+  optimize_mirroring
+  check_placement -verbose
+  global_connect
+}
 
 # ----------------------------------------------------------------------------
 # Report
@@ -36,7 +48,7 @@ legalize_in_band
 estimate_parasitics -placement
 set text "Shift mode before repair, placement parasitics\n[format_slack_figures $before]"
 append text "\nShift mode after repair\n[format_slack_figures [slack_figures 4_3_shift_hold]]"
-append text "\n[format_cell_summary [own_cell_summary]]"
+append text "\n[format_cell_summary [cell_summary own]]"
 write_report 4_3_shift_hold.rpt $text
 
 write_stage 4_3_shift_hold

@@ -1,32 +1,33 @@
 # ============================================================================
-# tile_global_route.tcl: global route, repair and antennas
+# global_route.tcl: global route, repair and antennas
 # ============================================================================
 
 source $::env(FLOW_DIR)/common.tcl
+if {[env_list LEVEL_TCL] ne ""} {
+  source $::env(LEVEL_TCL)
+}
+set top [expr {$::env(LEVEL) eq "top"}]
 
 read_stage 4_3_shift_hold
 set ::clock_tree_built 1
-read_constraints
+if {$top} {
+  read_top_constraints
+} else {
+  read_constraints
+}
 set_layers
 set_max_fanout $::env(CLONE_FANOUT) [current_design]
+
+if {$top} {
+  set shelf [open_routing_shelf]
+}
 
 # The placed tile's congestion map has M2 and M3 at about 40% and the upper
 # layers nearly idle, so the lower layers lose more of their tracks. Against
 # a flat 0.25, this cut the router's first-pass violations from 6,989 to
 # 5,301.
-foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
+foreach {layer adjustment} [env_list LAYER_ADJUSTMENTS] {
   set_global_routing_layer_adjustment $layer $adjustment
-}
-
-proc timing_lines {title} {
-  set text "$title\n"
-  foreach {label scene kind} {"setup worst slack, ss" ss max "hold worst slack, ff" ff min} {
-    append text [format "%-28s %10.1f ps\n" $label [expr {[sta::worst_slack_scene $scene $kind] * 1e12}]]
-  }
-  foreach {label scene kind} {"setup TNS, ss" ss max "hold TNS, ff" ff min} {
-    append text [format "%-28s %10.1f ps\n" $label [expr {[sta::total_negative_slack_scene_cmd $scene $kind] * 1e12}]]
-  }
-  return $text
 }
 
 proc congestion_table {log} {
@@ -46,23 +47,28 @@ tee -variable route_log [list \
     -congestion_report_file $reports_dir/5_1_congestion.rpt -verbose]
 estimate_parasitics -global_routing
 set text "Global route\n[congestion_table $route_log]\n"
-append text [timing_lines "Timing before repair, global route parasitics"]
+append text "Timing before repair, global route parasitics\n"
+append text [format_slack_figures [slack_figures 5_1_before]]
 
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental
+if {$top} {
+  set route_log [repair_global_route]
+} else {
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental
 
-estimate_parasitics -global_routing
-repair_timing -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN)
-global_route -start_incremental
-detailed_placement
-tee -variable route_log {global_route -end_incremental -verbose}
-check_placement -verbose
-global_connect
+  estimate_parasitics -global_routing
+  repair_timing -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN)
+  global_route -start_incremental
+  detailed_placement
+  tee -variable route_log {global_route -end_incremental -verbose}
+  check_placement -verbose
+  global_connect
+}
 
 # ----------------------------------------------------------------------------
 # Antennas
@@ -83,8 +89,15 @@ if {[catch {congestion_table $route_log} table]} {
   set table "The incremental route printed no congestion table.\n"
 }
 append text "$table\n"
-append text [timing_lines "Timing after repair, global route parasitics"]
-append text "\n[format_cell_summary [cell_summary]]"
+append text "Timing after repair, global route parasitics\n"
+append text [format_slack_figures [slack_figures 5_1_global_route]]
+if {$top} {
+  append text "\nClock arrival at port registers, ss\n[port_register_spread "global route"]"
+}
+append text "\n[format_cell_summary [cell_summary own]]"
 write_report 5_1_global_route.rpt $text
 
+if {$top} {
+  odb::dbObstruction_destroy $shelf
+}
 write_stage 5_1_grt
