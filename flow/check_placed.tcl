@@ -122,7 +122,7 @@ for {set index 0} {$index < [llength $lines]} {incr index} {
   if {![regexp {^Warning: } $line]} {
     continue
   }
-  if {![regexp {unconstrained endpoints} $line]} {
+  if {![regexp {unconstrained endpoints?\M} $line]} {
     lappend problems $line
     continue
   }
