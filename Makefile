@@ -49,6 +49,8 @@ help:
 	@echo "                              writes the sign-off figures to runs/signoff.csv"
 	@echo "  make flat-development       flat timing of the unrouted top, without its parasitics"
 	@echo "  make top-figure             doc/figures/top_route.png from the top's final database"
+	@echo "Records:"
+	@echo "  make records RUN=rNN        the build's clone and column copy lists into runs/"
 
 # ----------------------------------------------------------------------------
 # Implementation stages
@@ -173,6 +175,7 @@ SIGNOFF_STEPS = tile-report tile-report-negative top-report \
                 scan-tile $(foreach case,$(SCAN_CASES),scan-tile-$(call scan_case,$(case))) \
                 scan-top $(foreach case,$(SCAN_CASES),scan-top-$(call scan_case,$(case))) \
                 four-state four-state-no-reset \
+                rtl-proof rtl-proof-and-to-or \
                 $(addprefix flat-,$(FLAT_SESSIONS)) flat-period-cut flat-no-spef \
                 pair-latency pair-latency-skip-stage \
                 top-utilization top-utilization-no-database \
@@ -249,6 +252,21 @@ signoff-step-four-state-no-reset:
 	@$(STEP) record four-state-no-reset --verdict '^four-state: the check ' -- \
 	  scripts/four_state_sim --edit tests/cases/four_state_no_reset.txt --expect-fail \
 	  --out $(SIGNOFF_OWN)/four_state/no_reset
+
+# The top's RTL proved against its synthesized netlist, which sign-off's
+# equivalence check ties to the final one
+signoff-step-rtl-proof:
+	@$(STEP) record rtl-proof --verdict '^RTL PROOF (PASS|FAIL): ([0-9]|cannot run)' \
+	  --pass '^RTL PROOF PASS' -- \
+	  scripts/rtl_proof --threads $(OWN_THREADS) --jobs $(OWN_THREADS) \
+	  --out $(SIGNOFF_OWN)/rtl_proof/good
+
+signoff-step-rtl-proof-and-to-or:
+	@$(STEP) record rtl-proof-and-to-or \
+	  --verdict '^(RTL PROOF FAIL: .* unproved|rtl-proof: the check )' \
+	  --pass 'failed as expected' -- \
+	  scripts/rtl_proof --edit tests/cases/rtl_proof/and_to_or.txt --expect-fail \
+	  --threads $(OWN_THREADS) --out $(SIGNOFF_OWN)/rtl_proof/and_to_or
 
 # Flat timing of both levels, one session for each mode and corner, with
 # the kit's Liberty for the flavours that the levels use and the SRAMs'
@@ -349,6 +367,25 @@ top-figure:
 	LAYOUT_ODB=$(FINAL_top).odb \
 	LAYOUT_PNG=doc/figures/top_route.png LAYOUT_RESOLUTION=0.35 QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init -no_splash scripts/draw_layout.tcl
+
+# ----------------------------------------------------------------------------
+# Records
+# ----------------------------------------------------------------------------
+# The copy lists that the clone and broadcast stages write, kept in runs/
+# under the name of the run that built them: make records RUN=r13
+RECORD_COPIES = tile/reports/clones.csv:tile_clones top/reports/clones.csv:top_clones \
+                top/reports/4_1_broadcast.csv:top_broadcast_copies
+
+.PHONY: records
+records:
+	@test -n "$(RUN)" || { echo "FAIL: records: RUN=rNN must name the run"; exit 1; }
+	@for entry in $(RECORD_COPIES); do \
+	   source=build/$${entry%%:*}; target=runs/$(RUN)_$${entry##*:}.csv; \
+	   test -s $$source || { echo "FAIL: records: no file $$source"; exit 1; }; \
+	   { echo "# Run $(RUN), copied from the build by make records"; \
+	     cat $$source; } > $$target; \
+	   echo "$$target: $$(grep -vc '^#' $$source) lines with the column names"; \
+	 done
 
 # ----------------------------------------------------------------------------
 # Housekeeping

@@ -2,12 +2,16 @@
 Irenax-P0F design review
 =====================================
 
+1 Cases
+=======
+
 The plan was reviewed by readers who had no part in it and who were given only
 the requirements and the plan. They worked concrete cases through it and
 reported only faults that they could show. A second reading of the plan added
-two cases (S1 and S2). The following table gives each failing case, its
-severity, the fix or the reason for none, and the test or run that covers it.
-Bench runs are named by their plusargs.
+two cases (S1 and S2), and the builds of both levels found three more (B1 to
+B3). The following table gives each failing case, its severity, the fix or the
+reason for none, and the test or run that covers it. Bench runs are named by
+their plusargs.
 
 .. list-table::
    :header-rows: 1
@@ -28,8 +32,9 @@ Bench runs are named by their plusargs.
        highest event that any input has started. Drained means equal event
        counts on all three inputs and empty buffers and pipelines
        (specification, section 9).
-     - Bench run ``test=run_stop``: run cleared at every beat position with
-       the inputs out of step, then drain, SRAM access and restart.
+     - Bench run ``test=run_stop``, which clears run at every beat position
+       with the inputs out of step and checks drain, SRAM access and
+       restart.
    * - R2
      - rst_n alone in mid-traffic with strips at beat 7 of event k and
        clusters in event k+2. The streams carry no event number, so later
@@ -38,12 +43,12 @@ Bench runs are named by their plusargs.
      - Senders share rst_n and restart at event 0. The cluster word carries
        an 8-bit event number, and a mismatch is flagged and counted
        (specification, section 5.4).
-     - Bench run ``test=rst_alone``: results correct after restart, and a
-       cluster stream that does not restart is flagged.
+     - Bench run ``test=rst_alone``, which checks the results after restart
+       and that a cluster stream that does not restart is flagged.
    * - R3
      - Event 2 has two photons, so event 3's first record would go to event
-       buffer b while the broadcaster still reads event 1 from it: two
-       accesses to a single-port SRAM in one cycle.
+       buffer b while the broadcaster still reads event 1 from it, which
+       makes two accesses to a single-port SRAM in one cycle.
      - medium
      - The broadcaster has priority in every cycle and the matcher waits
        (specification, section 6).
@@ -74,8 +79,8 @@ Bench runs are named by their plusargs.
      - Port registers take reset from the tree's entry stage and leave it
        after its last stage (specification, section 2.2).
      - Bench runs ``test=rst_alone``, ``test=axi_rst_alone`` and
-       ``test=resets_min``: every ready and valid checked from the first
-       cycle of reset, and an access in the first cycle after it.
+       ``test=resets_min``, which check every ready and valid from the first
+       cycle of reset and an access in the first cycle after it.
    * - R7
      - The stage budget assumed 50 ps of clock-to-output, but SDFHx1 at SS
        gives 77 to 94 ps (LVT) and 103 to 125 ps (RVT).
@@ -122,5 +127,42 @@ Bench runs are named by their plusargs.
      - Streams stop at the output of their skid buffers, and beats waiting in
        a skid buffer are left out of the drained condition (specification,
        sections 4.1 and 9).
-     - Bench run ``test=run_stop``: run cleared at an event boundary with a
-       beat offered, then drain and restart.
+     - Bench run ``test=run_stop``, which also clears run at an event
+       boundary with a beat offered and checks drain and restart.
+   * - B1
+     - Clock port skew at the top. In run r12 the port register
+       ``u_merge.order1_valid_q`` is clocked at 450.1 ps at SS against a mean
+       of 401.8 ps, so the ``clk`` port skew is 48.3 ps against the limit of
+       47.05 ps (5% of the period), at 1 of 919 port registers.
+     - medium
+     - Fixed in the top's clock tree stage, which takes effect in the next
+       build of the top. The item stands in the pending list until then.
+     - ``clocks`` check of the top's sign-off run (item
+       ``port_skew/func/SS/clk``), open in r12 and due in the next build.
+   * - B2
+     - Sign-off's RTL check pairs the top's register clones and column copies
+       with their RTL registers only on some random draws. In run r12 it left
+       4,116 of 5,495 registers unproved on its default draw, while the same
+       layout with the clones folded into their originals passed, and a
+       change of draw or of SI wiring alone flipped the result.
+     - medium
+     - The clones stay, because no flop may drive more than 24 loads. The
+       pending row is marked as a fault of the tool, and an own proof of the
+       top's RTL against its synthesized netlist (``scripts/rtl_proof``)
+       stands in. Sign-off's ``equiv`` check ties that netlist to the final
+       one.
+     - ``rtl-proof`` step of ``make signoff`` with its bad-input run, and the
+       ``equiv`` check of the top's sign-off run (passed in r12).
+   * - B3
+     - The shift constraints held ``scan_en`` at 1, so no sign-off check
+       timed its transitions. The flow timed them alone, with a multicycle
+       of ten ``clk`` cycles whose hold check, into ``axi_clk`` registers,
+       fell 8.5 ns early (run r08).
+     - medium
+     - Sign-off's shift mode times the transitions of ``scan_en`` at the
+       10 ns shift clock at SS, TT and FF. The flow's multicycle on
+       ``scan_en`` keeps its setup window within one shift period and its
+       hold check at the launch edge, so that a path that meets the flow's
+       check meets sign-off's.
+     - ``slack`` check of both sign-off runs in mode shift at SS, TT and FF,
+       from the next build of both levels.

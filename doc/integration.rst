@@ -5,84 +5,257 @@ Irenax-P0F integration notes
 1 Block
 =======
 
-``p0f_top`` is one hard block of about 290 by 215 um in ASAP7, holding eight
-copies of the hardened tile ``p0f_tile`` and seven SRAMs. Its functions, formats
-and registers are given in the Irenax-P0F specification and the Irenax-P0F
-interface document. The block is delivered with the views listed in the
-following table, each built by ``make`` from a clean checkout.
+``p0f_top`` is one hard block of 283.824 by 214.920 um in ASAP7. It holds eight
+placed copies of the hardened tile ``p0f_tile`` (63.504 by 76.140 um) in two
+rows around a feeder band, and the seven SRAMs in that band. Its functions,
+formats and registers are given in the Irenax-P0F specification and the
+Irenax-P0F interface document. The figures below come from the latest build of
+each level, run r06 for the tile and run r12 for the top, and the run is named
+with each figure.
 
-=====================  ======================================================
-View                   Make target and location
-=====================  ======================================================
-GDS                    ``make views``, build/views/LEVEL.gds
-LEF abstract           ``make views``, build/views/LEVEL.lef
-Liberty SS, TT, FF     ``make views``, build/views/LEVEL_{ss,tt,ff}.lib
-netlist                ``make views``, build/views/LEVEL.v
-SPEF                   ``make views``, build/views/LEVEL_{ss,ff}.spef
-SDC by mode            constraints/LEVEL.{func,shift}.sdc
-=====================  ======================================================
+The design is not yet signed off at the top. Two sign-off items stay open
+there, the clock port skew of section 5 and the RTL proof of section 9.
 
-LEVEL is ``p0f_tile`` or ``p0f_top``. The README states which views are built
-at the current state of the implementation.
+2 Hand-off views
+================
 
-2 Clocks and resets
+``make`` builds the hand-off views of both levels into build/views/, from the
+final database of each level (6_final for the tile and 6_1_eco for the top,
+after its ECO). The views are listed in the following table, with LEVEL
+standing for ``p0f_tile`` or ``p0f_top``.
+
+=========================  ===================================================
+File                       Contents and how it is made
+=========================  ===================================================
+LEVEL.gds                  Layout of the final database, streamed by KLayout
+                           from its DEF with the kit's cell layouts. The top's
+                           GDS holds the tile's layout in all eight places.
+                           The kit has no layout of the SRAMs, so the top's
+                           GDS holds none.
+LEVEL.lef                  Abstract written by OpenROAD from the final
+                           database, with its pins, its supply pins and every
+                           layer that the level occupies obstructed over the
+                           whole outline (section 6).
+LEVEL_ss.lib, _tt.lib,     Timing model of one corner, written by OpenROAD in
+_ff.lib                    a session that loads only that corner's kit
+                           Liberty, the level's final parasitics and its
+                           functional SDC with propagated clocks. The port
+                           driver of the SDC is left out, because the chip
+                           drives the pins with its own cells. The top's model
+                           reads the tile's model of the same corner and the
+                           SRAMs' typical view.
+LEVEL.v                    Final netlist, with the scan chains and the
+                           clones. The top's registers carry the names of
+                           their RTL registers.
+LEVEL_ss.spef, _tt.spef,   Parasitics of the final database, extracted once by
+_ff.spef                   OpenROAD. The kit has one set of extraction rules,
+                           so the three files hold the same values.
+LEVEL.func.sdc,            Constraints of the functional and the scan shift
+LEVEL.shift.sdc            mode, copied from constraints/.
+=========================  ===================================================
+
+A Liberty model holds each port's arcs and the level's clock insertion delay
+as minimum and maximum clock tree paths. Each corner has a session of its own,
+because with several corners loaded every model takes the slow
+clock-to-output.
+
+3 Clocks and resets
 ===================
+
+The block has two clocks, which are listed in the following table.
+
+=========  ==========  =====================  ===============================
+Clock      Period      Shift mode             Registers
+=========  ==========  =====================  ===============================
+clk        941 ps      10 ns, in phase        everything but the AXI4-Lite
+                                              engine, and every tile
+axi_clk    1,882 ps    10 ns, in phase        AXI4-Lite engine
+=========  ==========  =====================  ===============================
 
 ``axi_clk`` must be ``clk`` divided by two, with every rising edge of
 ``axi_clk`` on a rising edge of ``clk``, because the two domains exchange data
-through plain registers. Both clocks enter at the south edge, at the centre
-channel. In scan shift both run in phase at 100 MHz.
+through plain registers with no synchroniser. The block times the two clocks
+as one synchronous pair with both ports in phase, so any skew between the two
+clock ports at the block adds to the paths between the domains. Both clocks
+enter at the south edge, at the centre channel.
 
-``rst_n`` and ``axi_rst_n`` are synchronous and must arrive synchronised to
-their clocks. ``rst_n`` must be held low for at least 16 ``clk`` cycles and
-``axi_rst_n`` for at least 8 ``axi_clk`` cycles. The strip and cluster senders
-must share ``rst_n`` with the block, so that both streams restart at event 0.
+``rst_n`` and ``axi_rst_n`` are synchronous, active low, and must arrive
+synchronised to their own clocks. Their lengths are given in the following
+table, with R the first edge of the reset's clock at which it is sampled high.
 
-3 Ports and budgets
+===========  =========  ===================  ================================
+Reset        Clock      Minimum length       Ports accept again
+===========  =========  ===================  ================================
+rst_n        clk        16 cycles            streams after edge R+4,
+                                             ``trig_valid`` after edge R+5
+axi_rst_n    axi_clk    8 cycles             after edge R+1
+===========  =========  ===================  ================================
+
+The two resets need no order. Either can be asserted alone, or both together,
+and each clears only its own domain. The strip and cluster senders must share
+``rst_n`` with the block, so that both streams restart at event 0.
+
+4 Ports and budgets
 ===================
 
 Strip and cluster inputs enter on the west edge, the trigger word leaves on the
 east edge, and AXI4-Lite, clocks, resets and scan ports are on the south edge.
-The external delay budgets are counted from the mean clock arrival at the
-block's registers, as listed in the interface document, section 1.1.
+Every tile port lies on the tile's edge that faces the band.
 
-4 Scan
+A budget is the external delay allowed on a port path, counted from the mean
+clock arrival at the level's own registers (the mean insertion delay of
+section 5). Minimum delays are 0. A chip register clocked at that mean arrival
+can therefore use the whole budget, and a chip register clocked earlier or
+later moves the budget by the difference. The budgets in functional mode are
+given in the following table. In shift mode every port has 5 ns, and clock
+ports take no budget.
+
+===========  ======================================  =========  ==========
+Level        Ports                                   Clock      Budget
+===========  ======================================  =========  ==========
+top          ``strip_x_*``, ``strip_y_*``            clk        470 ps
+top          ``clus_*``                              clk        425 ps
+top          ``trig_*``                              clk        375 ps
+top          ``axi_*`` and ``axi_rst_n``             axi_clk    940 ps
+top          ``rst_n``, ``scan_en``, ``scan_in``,    clk        470 ps
+             ``scan_out``
+tile         every signal port                       clk        500 ps
+===========  ======================================  =========  ==========
+
+Every tile port is registered at the tile's edge, so 441 ps of the 941 ps
+period stay inside the tile for each port path.
+
+5 Clock insertion delay and skew
+================================
+
+The mean clock arrival at each level's registers, measured by sign-off from
+the clock port with the extracted parasitics, is given in the following table.
+Port skew is the largest distance of a port register's arrival from that mean,
+against the limit of 5% of the clock's period.
+
+=====  =========  ==========  ==========  ==========  ===================  ====
+Level  Clock      SS          TT          FF          Port skew at SS      Run
+=====  =========  ==========  ==========  ==========  ===================  ====
+tile   clk        198.7 ps    144.3 ps    113.8 ps    14.4 ps (47.05)      r06
+top    clk        401.8 ps    299.5 ps    242.6 ps    48.3 ps (47.05)      r12
+top    axi_clk    422.5 ps    307.5 ps    241.0 ps    18.3 ps (94.1)       r12
+=====  =========  ==========  ==========  ==========  ===================  ====
+
+The top's ``clk`` port skew misses its limit at one of 919 port registers
+(``u_merge.order1_valid_q``, clocked at 450.1 ps), and this item stands open in
+the sign-off pending list. The fix is in the top's clock tree stage and takes
+effect in the next build.
+
+The spread of clock arrivals over all registers, from the flow's final report
+on the same databases (rising edges), is given in the following table. The
+top's ``clk`` figures include the tiles' own insertion delay of up to 181.9 ps.
+
+=====  =========  ==================  ==================  ====
+Level  Clock      SS                  FF                  Run
+=====  =========  ==================  ==================  ====
+tile   clk        170.1 to 228.7 ps   97.7 to 130.7 ps    r06
+top    clk        322.2 to 494.9 ps   186.2 to 361.1 ps   r12
+top    axi_clk    383.0 to 469.4 ps   217.2 to 269.9 ps   r12
+=====  =========  ==================  ==================  ====
+
+The tile's Liberty states its insertion delay as clock tree paths of 144 to
+198 ps at SS, 109 to 144 ps at TT and 89 to 114 ps at FF. The top's tree
+balances the tiles as macro sinks with that delay, so that the top's
+registers that talk to the tiles are clocked with them.
+
+6 Routing layers
+================
+
+The use of each metal layer over each level is given in the following table,
+with the signal wire length from sign-off (r06 and r12).
+
+=====  =================================  =====================================
+Layer  Tile                               Top
+=====  =================================  =====================================
+M1     cell pins, rails                   cell pins, rails
+M2     signals (21.5 mm), rails           signals (85.7 mm), rails
+M3     signals (41.5 mm)                  signals (121.5 mm)
+M4     signals (21.3 mm), clock wires     signals (106.0 mm), clock wires
+M5     signals (13.7 mm), straps          signals (52.8 mm), straps
+M6     signals (0.6 mm), straps and       signals (61.9 mm), straps
+       supply pins
+M7     free for the top                   signals over the tiles (15.4 mm),
+                                          straps
+M8     free for the top                   power only
+M9     free for the top                   power only, supply pins
+=====  =================================  =====================================
+
+The tile's abstract obstructs M1 to M6 over the whole tile, so the top crosses
+a tile on M7 to M9 only. The top's abstract obstructs M1 to M9 over the whole
+die, because M8 and M9 carry its grid. No layer is therefore left free over the
+top, and the chip reaches it only through its ports and its M9 supply straps.
+
+7 Scan
 ======
 
-The block has 76 scan chains, each of at most 512 flops on one clock. Chains 0
-to 63 run through the tiles, chains 64 to 74 through the top's ``clk``
-registers and chain 75 through its ``axi_clk`` registers. Every scan flop is an
-SDFH, whose only output is QN, so each chain inverts at every flop. The order of
-each chain is written by the flow to build/LEVEL/scan_chains.txt at placement.
-Registers copied after placement follow their original in the chain. These are
-the copies made for fanout at both levels, and the top's copies of each
-broadcast and mass-reference register for every tile column but its
-original's. The final order, with the copies, is in
-build/LEVEL/scan_chains_cloned.txt. The top's registers take their RTL names
-before hand-off, so its final order under those names is in
-build/top/scan_chains_final.txt. The top's ``clk`` chains are cut at
-placement with every register counted as the copies it will get, so that
-they hold 510 to 512 flops once the copies are in.
+The block has 76 scan chains of at most 512 flops, each on one clock, with
+28,986 flops in all. Chains 0 to 63 run through the tiles (342 to 457 flops),
+chains 64 to 74 through the top's ``clk`` registers (510 to 512 flops) and
+chain 75 through its 124 ``axi_clk`` registers. The chains of each level are
+counted in the Irenax-P0F specification, section 2.4. Every scan flop is an
+SDFH, whose only output is QN, so each chain inverts at every flop.
 
-Scan is shifted and captured with both clocks at 100 MHz. ``scan_en`` must
-settle at least 10 ns before the next rising edge of ``clk`` after it changes.
-The flow gives the paths from ``scan_en`` ten ``clk`` cycles (9.41 ns) while it
-places and repairs, so that the enable tree is buffered like any other net. The
-functional constraints hold ``scan_en`` at 0, and the shift constraints time
-its paths within one 10 ns cycle with no exception, so sign-off checks these
-paths against the shift clock.
+The order of every chain is written by the flow into the level's build folder.
+Each list gives a line ``chain scan_in[k] scan_out[k] N`` for every chain,
+followed by its N flops from the scan input to the scan output. The lists are
+given in the following table.
 
-5 Power
+===============================  ==========  ================================
+File                             Written by  Contents
+===============================  ==========  ================================
+build/LEVEL/scan_chains.txt      placement   chains as stitched by location
+build/LEVEL/                     cloning     the same, with every clone and
+scan_chains_cloned.txt                       column copy behind its original
+build/top/scan_chains_final.txt  finish      the top's chains under the RTL
+                                             names of its registers
+===============================  ==========  ================================
+
+The tile's final order is in scan_chains_cloned.txt and the top's in
+scan_chains_final.txt. The scan shift check (``scripts/scan_shift_sim``, the
+``scan-tile`` and ``scan-top`` steps of ``make signoff``) reads the list of the
+latest stage at or before the database that it simulates, and refuses a list
+that is newer than that database.
+
+A functional ECO that adds flops must put every new flop on a chain of its own
+clock, and every clone that the fanout limit of 24 loads needs behind its
+original. The top's ``clk`` chains hold 5,614 flops in 11 x 512 = 5,632 places,
+which leaves 18 places, two on each of the eight chains of 510 flops and one on
+each of the two chains of 511. A new flop is put on a chain with room that
+passes near it. The QN of the flop before it then drives its SI, and its QN
+drives the SI of the flop after it, or the chain's output buffer. If the new
+flops need more places than are free near them, a chain is added. That needs a
+new pair of scan ports on the south edge, and so an RTL patch to the package's
+chain count, a new abstract and a new chip scan plan. The new chain is cut from
+the flops of one strip, so that no chain holds more than 512 flops. In both
+cases the ECO writes scan_chains_final.txt with every new flop in its place and
+each chain's count corrected. The list must be written before the database,
+since the check refuses a newer list, and the scan shift check then shifts
+through every chain of the ECO's database. The tile's chains have room for 55
+to 170 more flops each, so an ECO of the tile fits on its own chains.
+
+The scan enable switches only around scan shift. Sign-off's shift mode leaves
+``scan_en`` free and times its paths at the shift clock of 10 ns, at SS, TT and
+FF, from an input delay of 5 ns, which leaves 4.97 ns inside the block. The
+flow gives these paths a multicycle window of five ``clk`` cycles, or two
+``axi_clk`` cycles into ``axi_clk`` registers, with the hold check at the
+launch edge. Less the functional input delay of 470 ps, that is at most
+4.24 ns, so a path that meets the flow's check also meets sign-off's, and the
+enable tree is buffered and repaired like any other net.
+
+8 Power
 =======
 
-The top's grid runs from M1 to M9, with M8 and M9 carrying power only. The
-supply is fed at bump sites on M9. The static IR-drop limit of 3% per rail is
-shared as 2% for the top's grid down to the tile pins and 1% inside the tile.
+8.1 Grid and bumps
+------------------
 
-The top's sign-off assumes one bump of about 10 um for each rail every
-48.384 um along the die (every fourth M9 strap pair) and every 50 um up it,
-with the rows centred on the die so that the middle row runs along the band.
-The grid's straps are given in the following table.
+The tile's grid has rails on M1 and M2 in every row, M5 straps of 0.12 um
+every 5.4 um and M6 straps of 0.288 um every 5.4 um, which are its supply pins.
+The top's grid is given in the following table.
 
 =====  ==========  ==========  ==========  ================================
 Layer  Direction   Width (um)  Pitch (um)  Extent
@@ -96,17 +269,69 @@ M8     horizontal  2.0         12.096      whole die, centred on the band
 M9     vertical    2.0         12.096      whole die, supply pins
 =====  ==========  ==========  ==========  ================================
 
-A bump map with fewer sites, or sites away from the band, gives a larger drop
-than the top's sign-off figure.
+The top's sign-off assumes one bump of 10 um for each rail on every fourth M9
+strap pair (every 48.384 um, six columns) and every 50 um up the die, 30 bumps
+per rail, each fed at three points along its strap. The rows are centred on the
+die, so that the middle row runs along the band, where the top's own cells and
+the SRAMs draw their current. A bump map with fewer sites, or with sites away
+from the band, gives a larger drop than the figures below.
 
-6 Sign-off
+8.2 Static IR drop
+------------------
+
+The static IR-drop limit of 3% per rail is split between the levels, because
+their drops add. The shares and the drops found by sign-off are given in the
+following table.
+
+=====  ======  ======  ======  ===========================  ====
+Level  Share   VDD     VSS     Worst place                  Run
+=====  ======  ======  ======  ===========================  ====
+tile   1%      0.19%   0.24%   clock buffer of the tile     r06
+top    2%      1.69%   1.61%   SRAM ``u_front.u_gain_lo``   r12
+=====  ======  ======  ======  ===========================  ====
+
+The top's figure is an estimate, because it rests on the SRAMs' power, which
+comes from their typical-only model (section 8.3).
+
+8.3 Power
+---------
+
+Power is sign-off's figure at TT in functional mode, with the activity of the
+testbench's workload run (``test=workload``). That run has no cell delays, so
+glitch power is left out.
+The figures are given in the following table.
+
+======================================  ==========  ====
+Part                                    Power       Run
+======================================  ==========  ====
+tile                                    4.45 mW     r06
+top, own cells                          12.3 mW     r12
+top, eight tiles at 4.45 mW             35.6 mW     r12
+top, seven SRAMs (estimate)             41.9 mW     r12
+top, total (estimate)                   89.8 mW     r12
+======================================  ==========  ====
+
+Each SRAM counts at 6.0 mW, which is the 3.0 mW that its typical-only Liberty
+gives for the workload and the 3 mW per SRAM that the top's limits add for IR
+analysis. The SRAM share and the top's total are therefore estimates, and the
+same power is used for the top's IR drop.
+
+9 Sign-off
 ==========
 
 ``make signoff`` rebuilds both levels from the checkout to their GDS and
 hand-off views, runs ``signoff`` whole on the tile and then on the top, and runs
 the project's own checks on the final databases. Every own check is also run on
 a bad input, which it must reject. The design is signed off when both
-``signoff`` runs end with SIGNOFF PASS and every own check passes.
+``signoff`` runs end with SIGNOFF PASS and every own check passes. In r12 the
+tile passed and the top stayed open on the clock port skew of section 5 and on
+sign-off's RTL check.
+
+The RTL check of sign-off pairs the top's register clones and column copies
+with their RTL registers only on some random draws. Its row in the pending
+list is therefore marked as a fault of the tool. The project's own proof of the
+top's RTL against its synthesized netlist (``scripts/rtl_proof``) stands in for
+it, and sign-off's equivalence check ties that netlist to the final one.
 
 The target prints one line per step (PASS, FAIL or N/A with its figure) and
 writes the same table to build/signoff-own/summary.txt, with each step's log in
@@ -124,6 +349,8 @@ signoff-tile, signoff-top   ``signoff run``, which must end with SIGNOFF PASS
 scan-tile, scan-top         scan shift through every chain of the final
                             netlists
 four-state                  control outputs known after reset (Icarus)
+rtl-proof                   the top's RTL proved equal to its synthesized
+                            netlist
 flat-MODE-CORNER            both levels timed flat in func and shift mode at
                             SS, TT and FF, one session each
 pair-latency                equal latency for every pair, at most 26 cycles
@@ -137,6 +364,5 @@ for each of the eight copies and the top's parasitics, with the kit's Liberty
 of the corner, the SRAMs' views and the mode's SDC with propagated clocks. It
 fails on a negative setup or hold slack, a cell without a Liberty view, more
 than ten loaded nets without parasitics, an unconstrained endpoint, an
-unclocked register or a missing file. In shift mode the scan enable is held on
-the scan flops' SE pins rather than on its port, because OpenSTA passes no
-rising edge through a clock gate whose test enable is held at 1.
+unclocked register or a missing file. In shift mode the scan enable is free,
+as in sign-off, so the registers behind the clock gates are clocked and timed.

@@ -2,9 +2,11 @@
 Irenax-P0F interface
 =====================================
 
-This document gives what is seen at the ports and registers of ``p0f_top`` and
-``p0f_tile``, fully enough to verify the block from. Formats are those of the
-Irenax-P0F specification, section 3.
+``p0f_top`` takes strip beats and cluster words on ``clk``, returns one
+trigger word per event on ``clk`` and is configured over AXI4-Lite on
+``axi_clk``. Inside it, eight copies of ``p0f_tile`` take the broadcast photon
+records and return their best-four lists. The ports and registers of both are
+given here, with the word formats of the Irenax-P0F specification, section 3.
 
 1 Top ports
 ===========
@@ -19,45 +21,61 @@ arrival at the registers.
 =========================  ====  =========  =======  ==========================
 Port                       Dir   Clock      Budget   Function
 =========================  ====  =========  =======  ==========================
-clk                        in    (clock)    470 ps   compute clock, 941 ps
+clk                        in    (clock)    none     compute clock, 941 ps
 rst_n                      in    clk        470 ps   compute reset, active low
-axi_clk                    in    (clock)    470 ps   clk divided by two
+axi_clk                    in    (clock)    none     clk divided by two
 axi_rst_n                  in    axi_clk    940 ps   AXI4-Lite reset, active low
 strip_x_valid              in    clk        470 ps   plane X beat valid
 strip_x_ready              out   clk        470 ps   plane X beat accepted
 strip_x_last               in    clk        470 ps   plane X beat 15
 strip_x_data[159:0]        in    clk        470 ps   16 amplitudes of 10 bits
-strip_y_*                  .     clk        470 ps   plane Y, as plane X
+strip_y_*                  both  clk        470 ps   plane Y, as plane X
 clus_valid                 in    clk        425 ps   cluster word valid
 clus_ready                 out   clk        425 ps   cluster word accepted
 clus_data[63:0]            in    clk        425 ps   cluster word
 trig_valid                 out   clk        375 ps   trigger word valid
 trig_word[127:0]           out   clk        375 ps   trigger word
-axi_aw*, axi_w*, axi_b*    .     axi_clk    940 ps   AXI4-Lite write channels
-axi_ar*, axi_r*            .     axi_clk    940 ps   AXI4-Lite read channels
+axi_aw*, axi_w*, axi_b*    both  axi_clk    940 ps   AXI4-Lite write channels
+axi_ar*, axi_r*            both  axi_clk    940 ps   AXI4-Lite read channels
 scan_en                    in    clk        470 ps   0 in func, 1 in shift
 scan_in[75:0]              in    clk        470 ps   scan chain inputs
 scan_out[75:0]             out   clk        470 ps   scan chain outputs
 =========================  ====  =========  =======  ==========================
 
-In shift mode every port has a budget of 5 ns. ``axi_wstrb`` must be 4'hF for
-every write, and ``axi_awprot`` and ``axi_arprot`` are not provided.
+Clock ports take no budget. In shift mode every other port has a budget of
+5 ns. ``axi_wstrb`` must be 4'hF for every write, and ``axi_awprot`` and
+``axi_arprot`` are not provided.
 
 1.2 Streams
 -----------
 
-The strip and cluster inputs follow valid/ready rules: a word moves in a cycle
-in which both valid and ready are 1, valid may not wait for ready, and data and
-``last`` must hold while valid is 1 and ready is 0. Ready is registered, so it
-may be 1 in a cycle in which the block could not use a new word, and the skid
-buffer then holds it. ``trig_valid`` has no backpressure: a trigger word is on
-``trig_word`` for exactly the one cycle in which ``trig_valid`` is 1, and
-``trig_word`` is all zeros in every other cycle.
+The strip and cluster inputs follow the usual valid/ready rules. A word moves
+in a cycle in which both valid and ready are 1, valid must not wait for ready,
+and data and ``last`` must hold while valid is 1 and ready is 0. Ready is
+registered, so it may be 1 in a cycle in which the block could not use a new
+word, and the skid buffer then holds that word.
 
-Scan chain k of the top is ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 63
-run through the tiles (tile t holds chains 8t to 8t+7), chains 64 to 74 through
-the top's own ``clk`` registers and chain 75 through its ``axi_clk``
-registers. Each chain inverts at every flop.
+``trig_valid`` has no backpressure. A trigger word is on ``trig_word`` for the
+one cycle in which ``trig_valid`` is 1, and ``trig_word`` is all zeros in every
+other cycle.
+
+1.3 Scan chains
+---------------
+
+Scan chain k of the top runs from ``scan_in[k]`` to ``scan_out[k]`` and
+inverts at every flop. Chains are shifted with ``scan_en`` at 1 and both
+clocks in phase at 100 MHz. The chains are assigned as given in the following
+table. Their lengths are given in the Irenax-P0F specification, section 2.4,
+and the order of their flops in the chain lists that the build writes, which
+the Irenax-P0F integration notes, section 7, describe.
+
+==========  ===================================  =========
+Chains      Registers                            Clock
+==========  ===================================  =========
+0 to 63     tile t, on chains 8t to 8t+7         clk
+64 to 74    the top's own                        clk
+75          the top's own                        axi_clk
+==========  ===================================  =========
 
 2 Register map
 ==============
@@ -85,9 +103,18 @@ Offset   Name             Kind    Reset        Bits
 0x030    NOPEAK_COUNT     RO      0x00000000   [15:0] clusters dropped, no peak
 =======  ===============  ======  ===========  ===================================
 
-Kinds: RW can be written at any time. CFG can be written only while
-``STATUS.drained`` is 1. W1C bits are cleared by writing 1. RO cannot be
-written. Counters wrap at 65,536 and are cleared only by ``rst_n``. The sticky
+The register kinds are given in the following table.
+
+=======  =====================================================================
+Kind     Access
+=======  =====================================================================
+RW       written at any time
+CFG      written only while ``STATUS.drained`` is 1
+W1C      bit cleared by writing 1
+RO       read only
+=======  =====================================================================
+
+Counters wrap at 65,536 and are cleared only by ``rst_n``. The sticky
 STATUS bits are set by the events named in the specification, sections 4.2,
 5.3 and 5.4. ``STATUS.drained`` is the condition of the specification,
 section 9, registered. It is 0 in reset and becomes 1 a few cycles after
@@ -174,9 +201,9 @@ the compute domain                                except an SRAM write already
 4 Tile ports
 ============
 
-The tile's ports are listed in the following table. Every input and output is
-registered at the tile's edge. The budget is 500 ps against ``clk`` for every
-signal port, with minimum delays of 0, and 5 ns in shift mode.
+Every input and output of the tile is registered at the tile's edge. The
+budget is 500 ps against ``clk`` for every signal port, with minimum delays of
+0, and 5 ns in shift mode. The tile's ports are listed in the following table.
 
 =====================  ====  ================================================
 Port                   Dir   Function

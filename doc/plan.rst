@@ -121,14 +121,36 @@ that after ``rst_n`` every stream starts at an event boundary with event 0.
 
 The block has two modes. In ``func``, ``scan_en`` is 0 and the clocks run at
 the periods above. In ``shift``, ``scan_en`` is 1, and ``clk`` and ``axi_clk``
-run in phase at 10 ns (100 MHz). Scan is full. Every flip-flop is an ASAP7
-scan flop (SDFH, whose only output is QN, so chains invert at every flop), in
-chains of at most 512 flops, each chain on one clock. Each tile has 8 chains on
-``clk``. The top has 12 chains of its own, 11 on ``clk`` and 1 on ``axi_clk``.
-Clock gates are the kit's integrated clock gate behind the wrapper
-``p0f_clock_gate``, with the test enable driven by ``scan_en`` so that shift
-passes every edge. There is no asynchronous reset, no latch and no
-synchroniser.
+run in phase at 10 ns (100 MHz). Clock gates are the kit's integrated clock
+gate behind the wrapper ``p0f_clock_gate``, with the test enable driven by
+``scan_en`` so that shift passes every edge. There is no asynchronous reset, no
+latch and no synchroniser.
+
+2.4 Scan
+--------
+
+Scan is full. Every flip-flop is an ASAP7 scan flop (SDFH, whose only output is
+QN, so a chain inverts at every flop), and every chain holds at most 512 flops
+on one clock. Chains are stitched by location after placement. A register
+copied later for fanout, or for a tile column, is placed on the chain behind
+its original. The chains of each level are given in the following
+table.
+
+==========  ======  =========  =======  ===========  ==========================
+Level       Chains  Clock      Flops    Length       Flops counted
+==========  ======  =========  =======  ===========  ==========================
+tile        8       clk        2,906    342 to 457   2,737 registers, 169 clones
+top         11      clk        5,614    510 to 512   5,128 registers, 285
+                                                     clones, 201 column copies
+top         1       axi_clk    124      124          124 registers
+==========  ======  =========  =======  ===========  ==========================
+
+The top's ports therefore serve 76 chains, 64 through the eight tiles and 12
+through the top's own registers, with 28,986 flops in all. The tile's chains
+are cut equal at placement, and chain 6 grows to 457 flops because 115 of the
+clones lie in its strip. The top's ``clk`` chains are cut with every register
+counted as the copies that it will get, because those chains have 11 x 512 =
+5,632 places for 5,614 flops.
 
 3 Data formats
 ==============
@@ -176,8 +198,8 @@ unsigned. Channel c is at address c[7:0] of ``u_gain_lo`` when c[8] = 0 and of
 3.4 Photon record
 -----------------
 
-A photon record is 48 bits: x angle in [47:32] and y angle in [31:16], both
-signed, and the calibrated energy E in [15:0], unsigned.
+A photon record is 48 bits, with the x angle in [47:32] and the y angle in
+[31:16], both signed, and the calibrated energy E in [15:0], unsigned.
 
 3.5 List entry
 --------------
@@ -236,8 +258,8 @@ event's ``framing`` flag in its trigger word.
 Strip k (0 to 255) of a plane is a peak when all three of the following hold,
 with a(-1) = a(256) = 0:
 
-* a(k) >= T, where T is the plane's threshold;
-* a(k) > a(k-1);
+* a(k) >= T, where T is the plane's threshold.
+* a(k) > a(k-1).
 * a(k) >= a(k+1).
 
 On a plateau of equal amplitudes, only the lowest-numbered strip is therefore a
@@ -247,8 +269,8 @@ the next beat. The peak finder builds one 256-bit peak map per plane and event.
 4.4 Peak maps
 -------------
 
-Each plane has three peak maps, used in rotation: event e goes to map e mod 3.
-A map is in use from its first beat until the matcher releases it after the
+Each plane has three peak maps, used in rotation, and map e mod 3 takes event
+e. A map is in use from its first beat until the matcher releases it after the
 event's last cluster word. The strip input holds its stream when all three maps
 are in use. Three maps, rather than two, let the strips of the next event flow
 while the matcher restarts from the cluster buffer, which holds the 16-cycle
@@ -329,16 +351,16 @@ write. This outcome is fixed, so each SRAM sees at most one access a cycle.
 
 The broadcaster starts an event when one is complete and at least 16 cycles
 have passed since its last start. It then drives ``NUM_PHOTONS`` slots on the
-broadcast bus, one a cycle, in slot order: ``bc_valid`` is 1, ``bc_present``
-says whether the slot holds a record, ``bc_photon`` carries the record (zero in
-an empty slot), and ``bc_last`` marks slot ``NUM_PHOTONS``-1. Only slots that
-hold a record are read from the SRAM. Its start and the matcher's first write
-of the next event each lose no cycle. An event whose end is handed over while
-the broadcaster's queue is empty and 16 cycles have passed starts in that same
-cycle, and slot 0 is read from the SRAM in the start cycle. Both are needed at
-16 photons, because each event buffer is then read for 16 cycles and written for
-16 cycles in every 32. The first slot reaches the tile ports 3 cycles after the
-start.
+broadcast bus, one a cycle, in slot order. In each slot ``bc_valid`` is 1,
+``bc_present`` says whether the slot holds a record, and ``bc_photon`` carries
+the record, or zero in an empty slot. ``bc_last`` marks slot ``NUM_PHOTONS``-1.
+Only slots that hold a record are read from the SRAM. Its start and the
+matcher's first write of the next event each lose no cycle. An event whose end
+is handed over while the broadcaster's queue is empty and 16 cycles have passed
+starts in that same cycle, and slot 0 is read from the SRAM in the start cycle.
+Both are needed at 16 photons, because each event buffer is then read for 16
+cycles and written for 16 cycles in every 32. The first slot reaches the tile
+ports 3 cycles after the start.
 
 7 Tile
 ======
@@ -384,18 +406,18 @@ distance              d = abs(m - mass_ref)        16 bits
 The operand registers are stage p00. Stages p01 to p11 follow the plan in the
 following table, and every register of a stage carries the stage in its name.
 
-=========  ===================================================================
-Stage      Work
-=========  ===================================================================
-p01        differences, partial products of both squares and ee, three
-           carry-save levels
-p02        remaining compression, 33-bit and 32-bit adders, truncation
-p03        partial products of r2t * eet, compressed to two rows
-p04        48-bit adder, root bits 15 to 13
-p05        root bits 12 to 10
-p06-p10    root bits 9 to 0, two bits a stage
-p11        distance from the reference, insertion into the list
-=========  ===================================================================
+==========  ==================================================================
+Stage       Work
+==========  ==================================================================
+p01         differences, partial products of both squares and ee, three
+            carry-save levels
+p02         remaining compression, 33-bit and 32-bit adders, truncation
+p03         partial products of r2t * eet, compressed to two rows
+p04         48-bit adder, root bits 15 to 13
+p05         root bits 12 to 10
+p06 to p10  root bits 9 to 0, two bits a stage
+p11         distance from the reference, insertion into the list
+==========  ==================================================================
 
 The latency from the operand registers to the list is 11 cycles for every
 pair, against a limit of 26. A twelfth stage would hold only 200 to 300 ps of
@@ -417,15 +439,16 @@ has been inserted, the list is copied to the ``list_*`` output registers and
 
 The merge joins the eight lists in three levels of two registered cycles each,
 the first comparing and the second selecting. The first level joins the two
-tiles of each column (t and t+4), the second joins two adjacent columns, and the
-third joins the two halves. A tile's ``list_data`` holds until its next
+tiles of each column (t and t+4), the second joins two adjacent columns, and
+the third joins the two halves. A tile's ``list_data`` holds until its next
 ``list_valid``, and the first level relies on it for the cycle after
-``list_valid``. The trigger word follows ``list_valid`` by 7 cycles. Each join keeps the four best of
-its two inputs, by d and then by pair number (i, then j). The trigger word is
-then registered with the event's number, photon count and flags, which travel
-from the broadcaster to the merge in a queue of four events. ``trig_valid`` is
-1 for one cycle per event, every event included, also one without photons.
-All eight ``list_valid`` pulses fall in one cycle, and the top asserts this.
+``list_valid``. The trigger word follows ``list_valid`` by 7 cycles. Each join
+keeps the four best of its two inputs, by d and then by pair number (i, then
+j). The trigger word is then registered with the event's number, photon count
+and flags, which travel from the broadcaster to the merge in a queue of four
+events. ``trig_valid`` is 1 for one cycle per event, every event included, also
+one without photons. All eight ``list_valid`` pulses fall in one cycle, and the
+top asserts this.
 
 9 Run control and drain
 =======================
@@ -460,15 +483,18 @@ given in the Irenax-P0F interface document.
 11.1 Tile
 ---------
 
-The tile is a rectangle of about 63 um along the feeder band by 75 um deep
-(1:1.2), at 62% starting utilization, from an estimate of 2,900 um2 of cells
-(2,800 scan flops at 0.36 um2 and 23,000 other cells at 0.08 um2). The first
-synthesis fixes the exact outline. All ports lie on the south edge, which faces
-the band in the upper row. The event store lies along the port edge, the
-scheduler and operand registers behind it, and the pair pipeline runs away from
-the edge and folds back, so that the list registers end next to the port edge.
-The grid has M1 and M2 rails and M5 and M6 straps, the M6 straps being the
-supply pins. Signals route on M1 to M6.
+The tile is a rectangle of 63.504 um along the feeder band by 76.140 um deep
+(1:1.199), fixed at RTL freeze from the synthesized tile. Its 20,418 cells take
+2,802.5 um2 once the 2,737 registers are scan flops, and the taps add 24.0 um2.
+At 62% starting utilization this needs about 4,560 um2 of core. On the 0.432 um
+width grid and in whole row pairs of 0.54 um, the core is 61.344 x 73.980 um
+(4,538 um2, 62.3% utilization), and a margin of 1.08 um on every side gives the
+die. All ports lie on the south edge, which faces the band in the upper row.
+The event store lies along the port edge, the scheduler and operand registers
+behind it, and the pair pipeline runs away from the edge and folds back, so
+that the list registers end next to the port edge. The grid has M1 and M2 rails
+and M5 and M6 straps, the M6 straps being the supply pins. Signals route on M2
+to M6, and M1 carries only cell pins and rails.
 
 11.2 Top
 --------
@@ -476,14 +502,17 @@ supply pins. Signals route on M1 to M6.
 The top holds two rows of four tiles on either side of a feeder band that holds
 the SRAMs. The lower row uses the tile mirrored about the x axis, so the tile's
 height is a whole number of row pairs. Channels between tiles are 10 um at most
-and carry routing only. The band is 60.48 um tall and about 280 um long, giving
-a die of 283.824 by 214.920 um. Over a 42 um SRAM only M6 is left for signals
-along the band, so the band leaves 9.24 um of full routing above and below
-every 256x32 SRAM. A band of 48 um left 3 um there, and its global route
-overflowed over the SRAMs (run r07). The 256x32 SRAMs stand upright with their
-pins facing the logic that reads them. Inputs enter on the west edge, the
+and carry routing only. The columns repeat every 72.576 um (seven M7 strap
+pitches of 10.368 um), which leaves channels of 9.072 um beside the 63.504 um
+tiles. The core is therefore 4 x 63.504 + 3 x 9.072 = 281.232 um wide, and with
+the band of 60.48 um it is 2 x 76.140 + 60.48 = 212.760 um tall. The die at
+freeze is 283.824 by 214.920 um (60,999 um2). Over a 42 um SRAM only M6 is left
+for signals along the band, so the band leaves 9.24 um of full routing above
+and below every 256x32 SRAM. A band of 48 um left 3 um there, and its global
+route overflowed over the SRAMs (run r07). The 256x32 SRAMs stand upright with
+their pins facing the logic that reads them. Inputs enter on the west edge, the
 trigger word leaves on the east edge, and AXI4-Lite, clocks, resets and scan
-ports are on the south edge. Top signals route on M1 to M7, crossing the tiles
+ports are on the south edge. Top signals route on M2 to M7, crossing the tiles
 on M7 only. The top's grid adds M7 to M9, with M8 and M9 carrying power only,
 and reaches the tiles' M6 pins.
 
@@ -512,6 +541,23 @@ every tile port is registered at the edge. In shift mode every port has a
 budget of 5 ns.
 
 The static IR-drop limit of 3% per rail is split into 1% within the tile and 2%
-in the top's grid down to the tile pins. SLVT cells are at most 32% at each
-level. Every flip-flop drives at most 24 loads after routing, through clones
-made from placed timing.
+in the top's grid down to the tile pins, because the two drops add. SLVT cells
+are at most 32% at each level. Every flip-flop drives at most 24 loads after
+routing, through clones made from placed timing.
+
+The planned sizes were corrected after the first syntheses, with nothing added
+to reach the first estimates. The tile is largest at 16 photons, the top of the
+range that the 16-cycle interval allows, and the merge and the three peak maps
+per plane make the top's own logic larger than first estimated. The sizes are
+given in the following table. The ceilings are twice the first estimates, and
+sign-off's size check counts cells without buffers and ties against them.
+
+==========  ==========  ==============  ===========================  =========
+Level       First       Planned now     Synthesized                  Ceiling
+            estimate
+==========  ==========  ==============  ===========================  =========
+tile        26,000      20,418          20,418 (18,871 without       52,000
+                                        buffers and ties)
+top's own   17,000      about 33,000    36,063 (32,774 without       34,000
+                                        buffers and ties)
+==========  ==========  ==============  ===========================  =========

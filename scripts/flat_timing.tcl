@@ -112,26 +112,6 @@ if {[catch {read_sdc $sdc} message]} {
   cannot_run "reading $sdc: $message"
 }
 
-# OpenSTA passes no rising clock edge through an ICG whose SE is held at 1,
-# so in shift mode every register behind a clock gate would be left
-# untimed. The scan enable is therefore held on the scan flops' SE pins
-# instead of its port, and the gates' SE pins see it as data.
-set gates [get_cells -hierarchical * -filter "ref_name =~ ICG*"]
-set held_gates 0
-foreach pin [get_pins -of_objects $gates -filter "lib_pin_name == SE"] {
-  if {[sta::pin_sim_logic_value $pin] eq "1"} {
-    incr held_gates
-  }
-}
-if {$held_gates} {
-  set enable [get_ports scan_en]
-  unset_case_analysis $enable
-  set scan_flops [get_cells -hierarchical * -filter "ref_name =~ SDF*"]
-  set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
-  puts "NOTE constraints: scan_en is held at 1 on the SE pins of [llength $scan_flops] scan flops,\
-        so that $held_gates clock gates pass the clock"
-}
-
 # ----------------------------------------------------------------------------
 # Annotation
 # ----------------------------------------------------------------------------
