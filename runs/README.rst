@@ -28,8 +28,8 @@ r12     be5fd19     top    ECO, sign-off     +10.6   0       +3.4   0         0 
 
 The RTL was frozen at commit 29921e1, after the assertions were armed only
 once reset has acted, which the gate-level runs from a random start needed.
-At freeze the tile's outline is 63.936 x 76.680 um at 62.3% starting
-utilization (r02, r06), and the top's die is 283.824 x 214.920 um, with four
+At freeze the tile's die is 63.504 x 76.140 um (core 61.344 x 73.980 um)
+at 62.3% starting utilization (r02, r06), and the top's die is 283.824 x 214.920 um, with four
 tile columns at a pitch of 72.576 um, 9.072 um channels and a feeder band of
 60.48 um (r07).
 
