@@ -362,22 +362,18 @@ proc scan_copies {flop} {
 # Clock arrival at port registers
 # ----------------------------------------------------------------------------
 # Port budgets count from the mean clock arrival of all registers, so a
-# register on a port path must be clocked near that mean. The scan and AXI
-# ports are left out: shift mode allows 500 ps there, and axi_clk twice the
-# compute clock's tolerance.
+# register on a port path must be clocked near that mean. The functional SDC
+# holds scan_en at 0, which leaves the scan inputs without paths, but the
+# last flop of each chain drives its scan output in that mode too, and clk
+# registers read by the AXI4-Lite ports count as well.
 proc port_registers {} {
   set inputs {}
   foreach port [all_inputs -no_clocks] {
-    if {![regexp {^(scan_|axi_)} [get_name $port]]} {
+    if {![regexp {^scan_(en|in)} [get_name $port]]} {
       lappend inputs $port
     }
   }
-  set outputs {}
-  foreach port [all_outputs] {
-    if {![regexp {^(scan_|axi_)} [get_name $port]]} {
-      lappend outputs $port
-    }
-  }
+  set outputs [all_outputs]
   set cells {}
   foreach path [find_timing_paths -from $inputs -path_delay max -scenes ss \
                   -group_path_count 100000 -endpoint_path_count 1] {

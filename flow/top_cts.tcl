@@ -181,6 +181,35 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The builder hung one register of a gated tree 77 um from its leaf buffer,
+# whose net then read 70 ps of slew there at TT against 60 ps. A register
+# further than CTS_SINK_REACH from its leaf buffer gets a buffer of its own
+# beside it, fed from the net ahead of that leaf buffer.
+set far_sinks 0
+foreach inst [$block getInsts] {
+  if {![is_register [$inst getMaster]]} {
+    continue
+  }
+  set iterm [$inst findITerm CLK]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  foreach driver [$net getITerms] {
+    if {![$driver isOutputSignal] || ![is_clock_buffer [$driver getInst]]} {
+      continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    lassign [$iterm getAvgXY] found x y
+    if {abs($driver_x - $x) + abs($driver_y - $y) >
+        $::env(CTS_SINK_REACH) * [$block getDbUnitsPerMicron]} {
+      pin_buffer $iterm [[[$driver getInst] findITerm A] getNet]
+      incr far_sinks
+    }
+  }
+}
+puts "Registers given a buffer of their own: $far_sinks"
+
 # ----------------------------------------------------------------------------
 # Clock balance
 # ----------------------------------------------------------------------------
@@ -291,6 +320,7 @@ report_tns -digits 1
 
 append text [tree_lines "after repair"]
 append text [format "\n%-32s %8d\n" "clock buffers moved to sinks" $moved_buffers]
+append text [format "%-32s %8d\n" "registers with their own buffer" $far_sinks]
 append text "\nClock arrival at port registers, ss\n$port_text"
 append text [port_register_spread "after repair"]
 append text "\nDelay at the root of axi_clk\n$balance_text"

@@ -218,7 +218,7 @@ export CLONE_INVERTER         = INVx2_ASAP7_75t_L
 # ----------------------------------------------------------------------------
 CTS_SCRIPT                    = top_cts
 LEVEL_CTS_VARS                = CTS_PIN_BUFFER CLOCK_DELAY_BUFFER CLOCK_BALANCE \
-                                PORT_SKEW_TARGET PORT_SKEW_RADIUS
+                                PORT_SKEW_TARGET PORT_SKEW_RADIUS CTS_SINK_REACH
 
 export CTS_BUFFERS            = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export CTS_ROOT_BUFFER        = BUFx12_ASAP7_75t_L
@@ -240,6 +240,9 @@ export CLOCK_BALANCE          = 10
 # um for a leaf that it may move to.
 export PORT_SKEW_TARGET       = 15
 export PORT_SKEW_RADIUS       = 30
+
+# Most distance in um from a leaf buffer to one of its registers
+export CTS_SINK_REACH         = 40
 
 # Margins for repair after the tree and at global route. The extracted
 # layout read hold 10 ps under the global route's figure, so the hold margin
