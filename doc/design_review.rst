@@ -131,38 +131,45 @@ their plusargs.
        boundary with a beat offered and checks drain and restart.
    * - B1
      - Clock port skew at the top. In run r12 the port register
-       ``u_merge.order1_valid_q`` is clocked at 450.1 ps at SS against a mean
-       of 401.8 ps, so the ``clk`` port skew is 48.3 ps against the limit of
-       47.05 ps (5% of the period), at 1 of 919 port registers.
+       ``u_merge.order1_valid_q`` was clocked 48.3 ps after the mean at SS,
+       against 47.05 ps (5% of the period). In r13, after the tree stage
+       balanced the registers of functional ports, 3 of 918 port registers
+       were over at SS (57.5 ps at ``u_regfile.mismatch_count_q[11]``, a
+       chain end that drives a scan output), and one clock pin read 70.3 ps
+       of slew at TT against 60 ps, 77 um from its leaf buffer.
      - medium
-     - Fixed in the top's clock tree stage, which takes effect in the next
-       build of the top. The item stands in the pending list until then.
-     - ``clocks`` check of the top's sign-off run (item
-       ``port_skew/func/SS/clk``), open in r12 and due in the next build.
+     - The tree stage now balances the registers of every port but the scan
+       inputs and enable, and gives a register far from its leaf buffer a
+       buffer of its own. Not yet built through routing; the item stands in
+       the pending list until then.
+     - ``clocks`` check of the top's sign-off run (items
+       ``port_skew/func/SS/clk`` and ``slew/func/TT``), open in r13.
+
    * - B2
-     - Sign-off's RTL check pairs the top's register clones and column copies
-       with their RTL registers only on some random draws. In run r12 it left
-       4,116 of 5,495 registers unproved on its default draw, while the same
-       layout with the clones folded into their originals passed, and a
-       change of draw or of SI wiring alone flipped the result.
+     - Sign-off's RTL check paired the top's register clones and column
+       copies with their RTL registers only on some random draws. In run r12
+       it left 4,116 of 5,495 registers unproved on its default draw, while
+       the same layout with the clones folded into their originals passed.
      - medium
-     - The clones stay, because no flop may drive more than 24 loads. The
-       pending row is marked as a fault of the tool, and an own proof of the
-       top's RTL against its synthesized netlist (``scripts/rtl_proof``)
-       stands in. Sign-off's ``equiv`` check ties that netlist to the final
-       one.
-     - ``rtl-proof`` step of ``make signoff`` with its bad-input run, and the
-       ``equiv`` check of the top's sign-off run (passed in r12).
+     - The clones stay, because no flop may drive more than 24 loads. On the
+       clean build r13 the check passed on its default draw and on two
+       others, so its pending row was removed. An own proof of the top's RTL
+       against its synthesized netlist (``scripts/rtl_proof``) runs beside
+       it, and sign-off's ``equiv`` check ties that netlist to the final one.
+     - ``rtl`` and ``equiv`` checks of the top's sign-off run, and the
+       ``rtl-proof`` step of ``make signoff`` with its bad-input run (all
+       passed in r13).
+
    * - B3
      - The shift constraints held ``scan_en`` at 1, so no sign-off check
        timed its transitions. The flow timed them alone, with a multicycle
        of ten ``clk`` cycles whose hold check, into ``axi_clk`` registers,
        fell 8.5 ns early (run r08).
      - medium
-     - Sign-off's shift mode times the transitions of ``scan_en`` at the
-       10 ns shift clock at SS, TT and FF. The flow's multicycle on
-       ``scan_en`` keeps its setup window within one shift period and its
-       hold check at the launch edge, so that a path that meets the flow's
-       check meets sign-off's.
-     - ``slack`` check of both sign-off runs in mode shift at SS, TT and FF,
-       from the next build of both levels.
+     - The shift constraints leave ``scan_en`` free, so sign-off's shift
+       mode times its transitions at the 10 ns shift clock at SS, TT and FF.
+       The flow's multicycle on ``scan_en`` is five ``clk`` cycles (two
+       ``axi_clk`` cycles), at most 4.24 ns inside a level against the
+       4.97 ns that sign-off leaves, with its hold check at the launch edge.
+     - ``slack`` check of both sign-off runs in mode shift at SS, TT and FF
+       (r13: +3.204 ns at the tile, +3.611 ns at the top, at SS).

@@ -10,11 +10,11 @@ placed copies of the hardened tile ``p0f_tile`` (63.504 by 76.140 um) in two
 rows around a feeder band, and the seven SRAMs in that band. Its functions,
 formats and registers are given in the Irenax-P0F specification and the
 Irenax-P0F interface document. The figures below come from the latest build of
-each level, run r06 for the tile and run r12 for the top, and the run is named
+each level, run r13 for both, and the run is named
 with each figure.
 
-The design is not yet signed off at the top. Two sign-off items stay open
-there, the clock port skew of section 5 and the RTL proof of section 9.
+The design is not yet signed off at the top. One sign-off item stays open
+there, the clock port skew and clock-pin slew of section 5.
 
 2 Hand-off views
 ================
@@ -136,30 +136,31 @@ against the limit of 5% of the clock's period.
 =====  =========  ==========  ==========  ==========  ===================  ====
 Level  Clock      SS          TT          FF          Port skew at SS      Run
 =====  =========  ==========  ==========  ==========  ===================  ====
-tile   clk        198.7 ps    144.3 ps    113.8 ps    14.4 ps (47.05)      r06
-top    clk        401.8 ps    299.5 ps    242.6 ps    48.3 ps (47.05)      r12
-top    axi_clk    422.5 ps    307.5 ps    241.0 ps    18.3 ps (94.1)       r12
+tile   clk        199.9 ps    145.2 ps    114.5 ps    14.3 ps (47.05)      r13
+top    clk        413.2 ps    309.5 ps    251.5 ps    57.5 ps (47.05)      r13
+top    axi_clk    422.9 ps    309.2 ps    243.4 ps    19.9 ps (94.1)       r13
 =====  =========  ==========  ==========  ==========  ===================  ====
 
-The top's ``clk`` port skew misses its limit at one of 919 port registers
-(``u_merge.order1_valid_q``, clocked at 450.1 ps), and this item stands open in
-the sign-off pending list. The fix is in the top's clock tree stage and takes
-effect in the next build.
+The top's ``clk`` port skew misses its limit at 3 of 918 port registers at SS
+(worst ``u_regfile.mismatch_count_q[11]``, the last flop of a scan chain, at
+470.7 ps), and this item stands open in the sign-off pending list with one
+clock pin over the slew limit. The fix is in the top's clock tree stage of a
+later commit and takes effect when the top is built again.
 
 The spread of clock arrivals over all registers, from the flow's final report
 on the same databases (rising edges), is given in the following table. The
-top's ``clk`` figures include the tiles' own insertion delay of up to 181.9 ps.
+top's ``clk`` figures include the tiles' own insertion delay of up to 181.2 ps.
 
 =====  =========  ==================  ==================  ====
 Level  Clock      SS                  FF                  Run
 =====  =========  ==================  ==================  ====
-tile   clk        170.1 to 228.7 ps   97.7 to 130.7 ps    r06
-top    clk        322.2 to 494.9 ps   186.2 to 361.1 ps   r12
-top    axi_clk    383.0 to 469.4 ps   217.2 to 269.9 ps   r12
+tile   clk        171.4 to 228.4 ps   98.5 to 130.3 ps    r13
+top    clk        325.2 to 514.8 ps   186.7 to 360.4 ps   r13
+top    axi_clk    382.0 to 471.4 ps   219.3 to 272.0 ps   r13
 =====  =========  ==================  ==================  ====
 
-The tile's Liberty states its insertion delay as clock tree paths of 144 to
-198 ps at SS, 109 to 144 ps at TT and 89 to 114 ps at FF. The top's tree
+The tile's Liberty states its insertion delay as clock tree paths of 145 to
+181 ps at SS, 110 to 136 ps at TT and 90 to 110 ps at FF (r13). The top's tree
 balances the tiles as macro sinks with that delay, so that the top's
 registers that talk to the tiles are clocked with them.
 
@@ -167,7 +168,7 @@ registers that talk to the tiles are clocked with them.
 ================
 
 The use of each metal layer over each level is given in the following table,
-with the signal wire length from sign-off (r06 and r12).
+with the signal wire length from sign-off (r13).
 
 =====  =================================  =====================================
 Layer  Tile                               Top
@@ -286,8 +287,8 @@ following table.
 =====  ======  ======  ======  ===========================  ====
 Level  Share   VDD     VSS     Worst place                  Run
 =====  ======  ======  ======  ===========================  ====
-tile   1%      0.19%   0.24%   clock buffer of the tile     r06
-top    2%      1.69%   1.61%   SRAM ``u_front.u_gain_lo``   r12
+tile   1%      0.19%   0.24%   clock buffer of the tile     r13
+top    2%      1.69%   1.61%   SRAM ``u_front.u_gain_lo``   r13
 =====  ======  ======  ======  ===========================  ====
 
 The top's figure is an estimate, because it rests on the SRAMs' power, which
@@ -304,11 +305,11 @@ The figures are given in the following table.
 ======================================  ==========  ====
 Part                                    Power       Run
 ======================================  ==========  ====
-tile                                    4.45 mW     r06
-top, own cells                          12.3 mW     r12
-top, eight tiles at 4.45 mW             35.6 mW     r12
-top, seven SRAMs (estimate)             41.9 mW     r12
-top, total (estimate)                   89.8 mW     r12
+tile                                    4.45 mW     r13
+top, own cells                          12.3 mW     r13
+top, eight tiles at 4.45 mW             35.6 mW     r13
+top, seven SRAMs (estimate)             41.9 mW     r13
+top, total (estimate)                   89.9 mW     r13
 ======================================  ==========  ====
 
 Each SRAM counts at 6.0 mW, which is the 3.0 mW that its typical-only Liberty
@@ -323,15 +324,12 @@ same power is used for the top's IR drop.
 hand-off views, runs ``signoff`` whole on the tile and then on the top, and runs
 the project's own checks on the final databases. Every own check is also run on
 a bad input, which it must reject. The design is signed off when both
-``signoff`` runs end with SIGNOFF PASS and every own check passes. In r12 the
-tile passed and the top stayed open on the clock port skew of section 5 and on
-sign-off's RTL check.
+``signoff`` runs end with SIGNOFF PASS and every own check passes. In r13 the
+tile passed and the top stayed open on the clock items of section 5.
 
-The RTL check of sign-off pairs the top's register clones and column copies
-with their RTL registers only on some random draws. Its row in the pending
-list is therefore marked as a fault of the tool. The project's own proof of the
-top's RTL against its synthesized netlist (``scripts/rtl_proof``) stands in for
-it, and sign-off's equivalence check ties that netlist to the final one.
+The project's own proof of the top's RTL against its synthesized netlist
+(``scripts/rtl_proof``) runs in ``make signoff`` beside sign-off's RTL check,
+and sign-off's equivalence check ties that netlist to the final one.
 
 The target prints one line per step (PASS, FAIL or N/A with its figure) and
 writes the same table to build/signoff-own/summary.txt, with each step's log in
