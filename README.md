@@ -78,7 +78,7 @@ reports or scripts, the others from `signoff`.
 
 The power figures are sign-off's, on the workload of the testbench, and the
 top's includes the seven SRAMs by their typical-only model, so it is an
-estimate. The IR drop of each level counts 3 mW for each SRAM on top of that.
+estimate. The top's IR analysis counts 3 mW more for each SRAM on top of that.
 
 The one open item stands in signoff/pending. The top's clocks check fails on
 port skew (57.5 ps at SS against 47.05 ps, at 3 of 918 port registers, worst
