@@ -166,13 +166,12 @@ copy of r13's 4_1_clone.odb the stage found 910 port registers (r13: 901),
 moved four of them, among them ``mismatch_count_q[11]`` from +37.5 ps to
 +20.7 ps, and ended at -11.6 to +26.3 ps after repair, with 20 registers on
 buffers of their own, setup +27.7 ps and hold +11.9 ps. This fix is in the
-flow of commit 636232c and was not built through routing in r13, so the
-clocks item stays open until the top is rebuilt from its clock tree.
+flow of commit 636232c. Run r14 routed the top with it and found one port
+register 54.5 ps late after routing, so the clocks item stays open.
 
 7 Not run or not checked
 ========================
 
-- The top was not rebuilt with the fix of section 6; its routed drift of
-  port skew (about 13 ps from the tree stage to the ECO in r13) is not known
-  for it.
+- The top was not signed off with the fix of section 6; run r14 reached
+  its routed database only.
 - The release run of the top fails on the open clocks item.

@@ -88,10 +88,12 @@ against 60 ps, at a register that the tree builder hung 77 um from its leaf
 buffer). The r13 tree stage balanced only the registers of functional ports.
 Commit 636232c makes it balance the registers of every port but the scan
 inputs and enable, and gives a register far from its leaf buffer a buffer of
-its own. That stage was run on a copy of r13's database before the tree (port
-registers -11.6 to +26.3 ps after repair), but the top has not been routed
-with it, so the item stays open until the top is rebuilt. The stages of the
-top at this commit therefore differ from those that built r13.
+its own. Run r14 built the top with it as far as the routed, finished
+database: the tree stage read the port registers at -11.6 to +26.3 ps, but
+routing took `u_regfile.cal_write_data[9]` to +54.5 ps in the flow's own
+extracted reading, so the fix is not enough and the item stays open. The port
+registers' spread has to be mended on routed parasitics. The stages of the top
+at this commit differ from those that built r13.
 
 `make signoff` on r13 gave 38 of its 39 summary lines PASS or N/A; the one
 FAIL is the top's sign-off run above. Every own check passed: scan shift
