@@ -52,6 +52,7 @@ global_route_files = $(BUILD_DIR)/4_3_shift_hold.odb $(COMMON_TCL) \
                      $(FLOW_DIR)/$(GLOBAL_ROUTE_SCRIPT).tcl $(SDC_FILE) $(BLOCK_LIB_FILES)
 global_route_vars  = $(BACKEND_VARS) CLONE_FANOUT LAYER_ADJUSTMENTS ROUTE_ITERATIONS \
                      SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN
+global_route_vars += $(LEVEL_CLOCK_MEND_VARS)
 
 route_files = $(BUILD_DIR)/5_1_grt.odb $(COMMON_TCL) $(FLOW_DIR)/$(ROUTE_SCRIPT).tcl
 route_vars  = $(BACKEND_VARS) ROUTE_THREADS
@@ -65,6 +66,7 @@ eco_files = $(BUILD_DIR)/6_final.odb $(COMMON_TCL) $(FLOW_DIR)/$(ECO_SCRIPT).tcl
             $(SDC_FILE) $(BLOCK_LIB_FILES) $(KLAYOUT_TECH_FILE)
 eco_vars  = $(BACKEND_VARS) CLONE_FANOUT HOLD_MARGIN SLEW_MARGIN ROUTE_THREADS FILL_MASTERS \
             GDS_FILES RCX_RULES ECO_HOLD_MARGIN ECO_ROUTE_THREADS
+eco_vars += $(LEVEL_CLOCK_MEND_VARS)
 
 final_report_files = $(BUILD_DIR)/$(FINAL_STAGE).odb $(COMMON_TCL) \
                      $(FLOW_DIR)/$(FINAL_REPORT_SCRIPT).tcl $(SDC_FILE)

@@ -80,6 +80,17 @@ foreach net [$block getNets] {
 remove_fillers
 set cells_before [llength [$block getInsts]]
 global_route -start_incremental
+
+# The top's clock sinks on the extracted parasitics (top_common.tcl): a leaf
+# over the slew target is split and port registers move toward the mean.
+if {[info procs mend_clock_sinks] ne ""} {
+  set clock_text [port_register_spread "before"]
+  set lines [mend_clock_sinks eco]
+  if {[llength $lines]} {
+    append clock_text "[join $lines \n]\n"
+  }
+  append text "\nClock sinks, ss, extracted parasitics\n$clock_text"
+}
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
 repair_timing -hold -hold_margin [expr {[env_list ECO_HOLD_MARGIN] ne "" ? $::env(ECO_HOLD_MARGIN) : $::env(HOLD_MARGIN)}]
 

@@ -54,7 +54,7 @@ append text [format_slack_figures [slack_figures 5_1_before]]
 # Repair
 # ----------------------------------------------------------------------------
 if {$top} {
-  set route_log [repair_global_route]
+  lassign [repair_global_route] route_log clock_text
 } else {
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
   global_route -start_incremental
@@ -92,7 +92,8 @@ append text "$table\n"
 append text "Timing after repair, global route parasitics\n"
 append text [format_slack_figures [slack_figures 5_1_global_route]]
 if {$top} {
-  append text "\nClock arrival at port registers, ss\n[port_register_spread "global route"]"
+  append text "\nClock sinks, ss\n$clock_text"
+  append text [port_register_spread "global route"]
 }
 append text "\n[format_cell_summary [cell_summary own]]"
 write_report 5_1_global_route.rpt $text

@@ -240,7 +240,9 @@ proc legalize_far_into_band {} {
 # Each repair is legalised and the design routed again from scratch. An
 # incremental route after the slew repair took a net of six pins 40 um
 # apart from 28 guides to 108, and the worst setup slack from -38 ps to
-# -1,137 ps. Returns the last route's log.
+# -1,137 ps. The clock sinks are mended on the new route, ahead of the
+# second repair, which takes the hold misses of registers that now launch
+# earlier. Returns the last route's log and the mend's report.
 proc repair_global_route {} {
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
   repair_timing -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN)
@@ -252,11 +254,13 @@ proc repair_global_route {} {
   tee -variable route_log [list \
     global_route -congestion_iterations $::env(ROUTE_ITERATIONS) -verbose]
 
+  estimate_parasitics -global_routing
+  set clock_text [mend_clock_at_global_route]
+
   # The new route moved the worst setup slack from the repair's +40 ps to
   # +1.5 ps, and the extracted layout read -14.9 ps. A second, smaller
   # repair on the new route is taken up incrementally: at the adjustment of
   # 0.10 the same database then read +40.9 ps of setup at global route.
-  estimate_parasitics -global_routing
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
   repair_timing -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN)
   global_route -start_incremental
@@ -264,7 +268,7 @@ proc repair_global_route {} {
   tee -variable route_log {global_route -end_incremental -verbose}
   check_placement -verbose
   global_connect
-  return $route_log
+  return [list $route_log $clock_text]
 }
 
 # ----------------------------------------------------------------------------
@@ -359,6 +363,60 @@ proc scan_copies {flop} {
 }
 
 # ----------------------------------------------------------------------------
+# Clock sinks
+# ----------------------------------------------------------------------------
+proc is_clock_buffer {inst} {
+  return [regexp {^(BUF|CKINV|INV)} [[$inst getMaster] getName]]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# The net at the head of a clock net's buffer chain (a clock port or a clock
+# gate's output) and the parity of the inverters on the way. Registers move
+# only between leaves of one head, so that no register changes its gate.
+proc clock_head {net} {
+  set inverted 0
+  while {[set driver [net_driver $net]] ne "" && [is_clock_buffer [$driver getInst]]} {
+    if {[string match *INV* [[[$driver getInst] getMaster] getName]]} {
+      set inverted [expr {!$inverted}]
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return [list [$net getName] $inverted]
+}
+
+# A clock buffer for the given sinks at their centre, fed from the given
+# net.
+proc clock_buffer {iterms feed name} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_PIN_BUFFER)] \
+                "${name}_clkbuf"]
+  set net [odb::dbNet_create $block "${name}_clk"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+    lassign [$iterm getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $buffer setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# ----------------------------------------------------------------------------
 # Clock arrival at port registers
 # ----------------------------------------------------------------------------
 # Port budgets count from the mean clock arrival of all registers, so a
@@ -396,106 +454,231 @@ proc port_registers {} {
   return $registers
 }
 
+# The mean is the one that the SDC's budgets count from: each register's
+# latency midway between its early and late arrival, at the slow corner,
+# and a register is judged by its own midpoint. On r14's routed top,
+# sign-off read cal_write_data[9] at 456.5 ps against a mean of 405.1 ps,
+# and this midpoint, with the flow's extraction, read the same +51.4 ps.
+# The flow's earlier figure, the late arrival against the mean of late
+# arrivals, had read +54.5 ps there.
 proc clk_mean_arrival {} {
-  set sum 0.0
-  set count 0
-  foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-    incr count
-  }
-  return [expr {$sum / $count}]
+  return [mean_clock_arrival clk ss]
 }
 
-# One line a stage: the port registers' clock arrival at the slow corner
-# against the mean of every clk register, in ps.
+# Late and early clock arrival at a register's clock pin at the slow corner,
+# less the mean, in ps, from the arrival procedure of the SDC's helper.
+proc clock_pin_offsets {pin mean} {
+  if {[info commands ::clock_arrival::edges] eq ""} {
+    error "clock_pin_offsets: the SDC did not load its clock arrival helper"
+  }
+  set vertex [lindex [$pin vertices] 0]
+  set offsets {}
+  foreach side {max min} {
+    set edges [::clock_arrival::edges $vertex rise $side]
+    if {![dict exists $edges {clk ss rise}]} {
+      error "clock_pin_offsets: no slow-corner clk arrival at [get_full_name $pin]"
+    }
+    lappend offsets [expr {[sta::time_sta_ui [dict get $edges {clk ss rise}]] - $mean}]
+  }
+  return $offsets
+}
+
+# A register's midpoint less the mean, unsigned
+proc clock_deviation {offsets} {
+  lassign $offsets late early
+  return [expr {abs($late + $early) / 2.0}]
+}
+
+# One line a stage: the port registers' earliest and latest midpoint
+# against the mean at the slow corner, and how many deviate by more than
+# PORT_SKEW_TARGET.
 proc port_register_spread {title} {
   set mean [clk_mean_arrival]
-  set earliest 1e30
   set latest -1e30
+  set earliest 1e30
+  set over 0
   set registers [port_registers]
   dict for {name pin} $registers {
-    set offset [expr {[get_property $pin arrival_max_rise] - $mean}]
-    if {$offset < $earliest} {
-      set earliest $offset
-      set early_name $name
-    }
+    lassign [clock_pin_offsets $pin $mean] late early
+    set offset [expr {($late + $early) / 2.0}]
     if {$offset > $latest} {
       set latest $offset
       set late_name $name
     }
+    if {$offset < $earliest} {
+      set earliest $offset
+      set early_name $name
+    }
+    if {abs($offset) > $::env(PORT_SKEW_TARGET)} {
+      incr over
+    }
   }
-  return [format "%-28s %5d registers, mean %6.1f ps, from %6.1f (%s) to %+6.1f ps (%s)\n" \
-            $title [dict size $registers] $mean $earliest $early_name $latest $late_name]
+  return [format "%-24s %4d registers, mean %6.1f ps, from %+6.1f (%s) to %+6.1f ps (%s), %d over %s ps\n" \
+            $title [dict size $registers] $mean $earliest $early_name $latest $late_name \
+            $over $::env(PORT_SKEW_TARGET)]
 }
 
-# A port register clocked further than PORT_SKEW_TARGET from the mean tries
-# the nearby leaf nets whose registers are clocked closest to the mean, and
-# stays on the one that gives it the arrival nearest the mean. Each try is
-# timed, since a leaf's mean leaves out the wire to the moved register.
-proc balance_port_registers {} {
+# A port register that deviates by more than PORT_SKEW_TARGET moves to the
+# leaf of its own clock head whose register nearest to it, within
+# PORT_SKEW_RADIUS, deviates least, if that gains at least 3 ps. A leaf
+# takes at most four such registers a pass. The caller estimates the
+# parasitics again between passes. Returns one line per move.
+proc mend_port_registers {} {
   set block [ord::get_db_block]
   set radius [expr {$::env(PORT_SKEW_RADIUS) * [$block getDbUnitsPerMicron]}]
   set mean [clk_mean_arrival]
 
-  # Leaf nets and the mean clock arrival of their registers
-  set leaves {}
+  # Leaf nets of clk registers: their head and their registers' pins
+  set sinks {}
   foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
     set iterm [sta::sta_to_db_pin $pin]
     if {[is_register [[$iterm getInst] getMaster]]} {
-      dict lappend leaves [[$iterm getNet] getName] [get_property $pin arrival_max_rise]
+      lassign [$iterm getAvgXY] found x y
+      dict lappend sinks [[$iterm getNet] getName] [list $pin $x $y]
     }
   }
-  set leaf_offset {}
-  dict for {net arrivals} $leaves {
-    set leaf_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-    dict set leaf_offset $net [expr {abs($leaf_mean - $mean)}]
+  set heads {}
+  dict for {name entries} $sinks {
+    set driver [net_driver [$block findNet $name]]
+    if {$driver ne "" && [is_clock_buffer [$driver getInst]]} {
+      dict set heads $name [clock_head [$block findNet $name]]
+    }
   }
 
-  set moved {}
+  set deviation {}
+  set taken {}
+  set moves {}
   dict for {name pin} [port_registers] {
-    set arrival [get_property $pin arrival_max_rise]
-    if {abs($arrival - $mean) <= $::env(PORT_SKEW_TARGET)} {
+    set own [clock_deviation [clock_pin_offsets $pin $mean]]
+    if {$own <= $::env(PORT_SKEW_TARGET)} {
       continue
     }
     set iterm [sta::sta_to_db_pin $pin]
-    set original [$iterm getNet]
+    set original [[$iterm getNet] getName]
+    if {![dict exists $heads $original]} {
+      continue
+    }
     lassign [$iterm getAvgXY] found x y
-    set candidates {}
-    dict for {net offset} $leaf_offset {
-      foreach driver [[$block findNet $net] getITerms] {
-        if {[$driver isOutputSignal]} {
-          lassign [$driver getAvgXY] found driver_x driver_y
-          if {abs($driver_x - $x) + abs($driver_y - $y) <= $radius} {
-            lappend candidates [list $net $offset]
-          }
+    set best ""
+    set best_deviation [expr {$own - 3.0}]
+    dict for {net head} $heads {
+      if {$net eq $original || $head ne [dict get $heads $original] ||
+          ([dict exists $taken $net] && [dict get $taken $net] >= 4)} {
+        continue
+      }
+      set nearest ""
+      foreach entry [dict get $sinks $net] {
+        lassign $entry sink sink_x sink_y
+        set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+        if {$distance <= $radius && ($nearest eq "" || $distance < $nearest_distance)} {
+          set nearest $sink
+          set nearest_distance $distance
+        }
+      }
+      if {$nearest eq ""} {
+        continue
+      }
+      set key [get_full_name $nearest]
+      if {![dict exists $deviation $key]} {
+        dict set deviation $key [clock_deviation [clock_pin_offsets $nearest $mean]]
+      }
+      if {[dict get $deviation $key] < $best_deviation} {
+        set best $net
+        set best_deviation [dict get $deviation $key]
+      }
+    }
+    if {$best ne ""} {
+      $iterm disconnect
+      $iterm connect [$block findNet $best]
+      dict incr taken $best
+      lappend moves [format "%-48s %6.1f ps  -> %-32s %6.1f ps" $name $own $best $best_deviation]
+    }
+  }
+  return $moves
+}
+
+# ----------------------------------------------------------------------------
+# Clock pin slew
+# ----------------------------------------------------------------------------
+# The tree stage's M5 estimate does not show a leaf whose registers stand
+# in two groups: at global route one leaf drove nine registers beside its
+# buffer and seven 29 um away, at 97 ps of slew at the slow corner (86 ps
+# at TT against 60 ps). The registers of a leaf whose slew at the slow
+# corner is over CLOCK_PIN_SLEW_TARGET, and those within 8 um of them, get
+# a buffer of their own at their centre, fed from the net ahead of the
+# leaf buffer. Returns one line per buffer.
+proc mend_clock_slew {stage} {
+  set block [ord::get_db_block]
+  set reach [expr {8 * [$block getDbUnitsPerMicron]}]
+  set over {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[is_register [[$iterm getInst] getMaster]] &&
+        [get_property $pin slew_max] > $::env(CLOCK_PIN_SLEW_TARGET)} {
+      dict lappend over [[$iterm getNet] getName] [list $iterm [get_property $pin slew_max]]
+    }
+  }
+  set lines {}
+  set count 0
+  dict for {name entries} $over {
+    set net [$block findNet $name]
+    set driver [net_driver $net]
+    if {$driver eq "" || ![is_clock_buffer [$driver getInst]]} {
+      error "mend_clock_slew: clock net $name has no buffer to split"
+    }
+    set group {}
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver || ![is_register [[$iterm getInst] getMaster]]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      foreach entry $entries {
+        lassign [[lindex $entry 0] getAvgXY] found over_x over_y
+        if {abs($over_x - $x) + abs($over_y - $y) <= $reach} {
+          lappend group $iterm
+          break
         }
       }
     }
-
-    # Each of the five best leaves is timed with the register on it.
-    set best $original
-    set best_offset [expr {abs($arrival - $mean)}]
-    foreach candidate [lrange [lsort -real -index 1 $candidates] 0 4] {
-      set net [$block findNet [lindex $candidate 0]]
-      if {$net eq $original} {
-        continue
-      }
-      $iterm disconnect
-      $iterm connect $net
-      estimate_parasitics -placement
-      set offset [expr {abs([get_property $pin arrival_max_rise] - $mean)}]
-      if {$offset < $best_offset} {
-        set best $net
-        set best_offset $offset
-      }
-    }
-    $iterm disconnect
-    $iterm connect $best
-    estimate_parasitics -placement
-    if {$best ne $original} {
-      lappend moved [format "%-48s %+6.1f ps  -> %-28s %+6.1f ps" $name [expr {$arrival - $mean}] \
-                       [$best getName] [expr {[get_property $pin arrival_max_rise] - $mean}]]
-    }
+    set worst [tcl::mathfunc::max {*}[lmap entry $entries {lindex $entry 1}]]
+    incr count
+    clock_buffer $group [[[$driver getInst] findITerm A] getNet] "${stage}_slew_$count"
+    lappend lines [format "%-36s %6.1f ps, %3d registers of %3d to a buffer of their own" \
+                     $name $worst [llength $group] [expr {[llength [$net getITerms]] - 1 + [llength $group]}]]
   }
-  return $moved
+  return $lines
+}
+
+# One pass of both mends, with the parasitics that the caller has estimated
+# or read. New buffers are left for the caller to legalise. Returns one line
+# per change.
+proc mend_clock_sinks {stage} {
+  return [concat [mend_clock_slew $stage] [mend_port_registers]]
+}
+
+# Up to two passes on global route parasitics, each routed incrementally.
+# Returns the report text.
+proc mend_clock_at_global_route {} {
+  set text [port_register_spread "before"]
+  for {set pass 1} {$pass <= 2} {incr pass} {
+    global_route -start_incremental
+    set lines [mend_clock_sinks grt_$pass]
+    if {[llength $lines]} {
+      legalize_far_into_band
+      check_placement -verbose
+      global_connect
+    }
+    global_route -end_incremental
+    # The new buffers and nets, made after the last estimate, stay marked
+    # stale through a global-route estimate, and the repair that follows
+    # then refuses to start (EST-0104); a placement estimate clears them.
+    estimate_parasitics -placement
+    estimate_parasitics -global_routing
+    if {![llength $lines]} {
+      break
+    }
+    append text "pass $pass\n[join $lines \n]\n"
+  }
+  append text [port_register_spread "after"]
+  return $text
 }

@@ -45,10 +45,6 @@ clock_tree_synthesis \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -repair_clock_nets
 
-proc is_clock_buffer {inst} {
-  return [regexp {^(BUF|CKINV|INV)} [[$inst getMaster] getName]]
-}
-
 # The builder leaves the last level of a sparse tree at its branch points.
 # One axi_clk buffer stood 67 um from its eight registers, and its net came
 # to 51 fF at global route, which cost 222 ps of hold. A buffer that drives
@@ -126,23 +122,6 @@ proc leaf_nets {root_name} {
   return $leaves
 }
 
-# A buffer beside a macro's clock pin, fed from the given net.
-proc pin_buffer {iterm feed} {
-  set block [ord::get_db_block]
-  set name [[$iterm getInst] getName]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_PIN_BUFFER)] \
-                "${name}_clkbuf"]
-  set net [odb::dbNet_create $block "${name}_clk"]
-  $net setSigType CLOCK
-  $iterm disconnect
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
-  lassign [$iterm getAvgXY] found x y
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-}
-
 set sram_text ""
 foreach entry $sram_clocks {
   lassign $entry iterm root_name
@@ -166,7 +145,7 @@ foreach entry $sram_clocks {
     }
   }
   set feed [[[$best_driver getInst] findITerm A] getNet]
-  pin_buffer $iterm $feed
+  clock_buffer [list $iterm] $feed [[$iterm getInst] getName]
   append sram_text [format "%-40s %-44s %8.1f um\n" [[$iterm getInst] getName] [$feed getName] \
                       [microns $best_distance]]
 }
@@ -177,7 +156,7 @@ foreach entry $sram_clocks {
 foreach inst [$block getInsts] {
   if {[is_tile $inst]} {
     set iterm [$inst findITerm clk]
-    pin_buffer $iterm [$iterm getNet]
+    clock_buffer [list $iterm] [$iterm getNet] [$inst getName]
   }
 }
 
@@ -195,17 +174,16 @@ foreach inst [$block getInsts] {
   if {$net eq "NULL"} {
     continue
   }
-  foreach driver [$net getITerms] {
-    if {![$driver isOutputSignal] || ![is_clock_buffer [$driver getInst]]} {
-      continue
-    }
-    lassign [$driver getAvgXY] found driver_x driver_y
-    lassign [$iterm getAvgXY] found x y
-    if {abs($driver_x - $x) + abs($driver_y - $y) >
-        $::env(CTS_SINK_REACH) * [$block getDbUnitsPerMicron]} {
-      pin_buffer $iterm [[[$driver getInst] findITerm A] getNet]
-      incr far_sinks
-    }
+  set driver [net_driver $net]
+  if {$driver eq "" || ![is_clock_buffer [$driver getInst]]} {
+    continue
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  lassign [$iterm getAvgXY] found x y
+  if {abs($driver_x - $x) + abs($driver_y - $y) >
+      $::env(CTS_SINK_REACH) * [$block getDbUnitsPerMicron]} {
+    clock_buffer [list $iterm] [[[$driver getInst] findITerm A] getNet] [$inst getName]
+    incr far_sinks
   }
 }
 puts "Registers given a buffer of their own: $far_sinks"
@@ -272,10 +250,11 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 # The builder balances the tree as a whole, and a register at a port can end
 # on a branch that is 35 ps late, which routing took to 48 ps against the
-# 47 ps limit. Such registers move to a nearby leaf, in up to three passes.
+# 47 ps limit. Such registers move to a nearby leaf, in up to three passes;
+# global route and the ECO mend them again on their own parasitics.
 set port_text [port_register_spread "before balancing"]
 for {set pass 1} {$pass <= 3} {incr pass} {
-  set moved [balance_port_registers]
+  set moved [mend_port_registers]
   if {![llength $moved]} {
     break
   }

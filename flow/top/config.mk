@@ -235,11 +235,20 @@ export CLOCK_WIRE_LAYER       = M5
 export CLOCK_DELAY_BUFFER     = BUFx2_ASAP7_75t_L
 export CLOCK_BALANCE          = 10
 
-# Most offset of a port register's clock arrival from the mean of every clk
-# register after the tree, in ps, against sign-off's 47 ps, and the reach in
-# um for a leaf that it may move to.
-export PORT_SKEW_TARGET       = 15
-export PORT_SKEW_RADIUS       = 30
+# Most deviation of a port register's clock arrival (midway between early
+# and late) from the mean that the SDC's budgets count from, in ps at the
+# slow corner, against sign-off's 47.05 ps (5% of the period), and the reach
+# in um to the nearest register of a leaf that it may move to. r14's worst
+# port register drifted by 22 ps from the tree stage to global route and by
+# 3 ps more to the routed top. The clock pin slew target is at the slow
+# corner, where r14 read 94 ps for 86 ps at TT, against sign-off's 60 ps at
+# TT. The tree stage, global route and the ECO mend clock sinks to these
+# targets.
+LEVEL_CLOCK_MEND_VARS         = PORT_SKEW_TARGET PORT_SKEW_RADIUS CLOCK_PIN_SLEW_TARGET \
+                                CTS_PIN_BUFFER
+export PORT_SKEW_TARGET       = 25
+export PORT_SKEW_RADIUS       = 15
+export CLOCK_PIN_SLEW_TARGET  = 55
 
 # Most distance in um from a leaf buffer to one of its registers
 export CTS_SINK_REACH         = 40
