@@ -9,24 +9,35 @@ if {[env_list LEVEL_TCL] ne ""} {
 
 read_stage 6_final
 set ::clock_tree_built 1
-if {[info commands read_top_constraints] ne ""} {
-  read_top_constraints
-} else {
-  read_constraints
-}
-set_layers
-set_max_fanout $::env(CLONE_FANOUT) [current_design]
-set block [ord::get_db_block]
-set ps 1e12
 
 # ----------------------------------------------------------------------------
-# Parasitics
+# Parasitics and constraints
 # ----------------------------------------------------------------------------
+# Port budgets count from the register nearest the mean clock arrival, which
+# the SDC chooses as it is read, so the parasitics come first, as sign-off
+# reads them. Read after the SDC, they left r15's top counting from a
+# register chosen without wires, 46 ps after the mean: rst_n to
+# trig_word[4] read -5.9 ps of setup there and +36.4 ps in sign-off's order,
+# and the worst clk input hold +38.0 ps for +7.3 ps. Once the SDC has asked
+# for an arrival, a load that it sets later is not timed until the
+# parasitics are read again, so they are read once more after it. The
+# flavour pass and the final report read in the same order.
 set spef $reports_dir/6_2_eco_start.spef
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $spef
 read_spef -corner ss $spef
 read_spef -corner ff $spef
+if {[info commands read_top_constraints] ne ""} {
+  read_top_constraints
+} else {
+  read_constraints
+}
+read_spef -corner ss $spef
+read_spef -corner ff $spef
+set_layers
+set_max_fanout $::env(CLONE_FANOUT) [current_design]
+set block [ord::get_db_block]
+set ps 1e12
 
 proc electrical_violations {} {
   set count 0

@@ -18,20 +18,23 @@ if {$mode ne "func"} {
   append name _$mode
 }
 
-# Each mode is read as written, in a session of its own.
+# The extracted parasitics are read once for each corner, so that hold at
+# the fast corner is the one that sign-off reads, and before the
+# constraints and again after them, as in sign-off (see eco.tcl).
 set ::clock_tree_built 1
+set spef $reports_dir/$name.spef
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+read_spef -corner ss $spef
+read_spef -corner ff $spef
+
+# Each mode is read as written, in a session of its own.
 if {$mode eq "func"} {
   read_constraints signoff
 } else {
   read_sdc $::env(SDC_SHIFT_FILE)
   source $::env(PLATFORM_DIR)/setRC.tcl
 }
-
-# The extracted parasitics are read once for each corner, so that hold at
-# the fast corner is the one that sign-off reads.
-set spef $reports_dir/$name.spef
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
 read_spef -corner ss $spef
 read_spef -corner ff $spef
 

@@ -15,6 +15,10 @@ exec env FINAL_STAGE=6_final openroad -exit -no_init -no_splash -threads $::env(
 
 read_stage 6_final
 set ::clock_tree_built 1
+# The parasitics come first and again after the SDC, as in sign-off (see
+# eco.tcl).
+read_spef -corner ss $build_dir/6_final.spef
+read_spef -corner ff $build_dir/6_final.spef
 read_constraints signoff
 read_spef -corner ss $build_dir/6_final.spef
 read_spef -corner ff $build_dir/6_final.spef
