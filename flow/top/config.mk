@@ -291,9 +291,12 @@ FINISH_EXTRA_SCRIPT           = top_vt_swap top_rtl_names
 # ----------------------------------------------------------------------------
 # The third route read -2.3 ps of hold at the fast corner from scan_in[69]
 # through three RVT hold buffers, which no flavour swap can slow further.
-# The ECO repairs hold below 5 ps on the finished top and routes it again,
-# and its database is the one handed off.
-export ECO_HOLD_MARGIN        = 5
+# The ECO repairs hold below ECO_HOLD_MARGIN on the finished top and routes
+# it again, and its database is the one handed off. At 5 ps, r15's repair
+# read +5.6 ps at an SRAM address pin whose driver's net the slew repair had
+# just buffered, and the rerouted, extracted top read -10.4 ps there; the
+# repair estimates the nets that it changes from their global route.
+export ECO_HOLD_MARGIN        = 25
 export ECO_ROUTE_THREADS      = 12
 
 # ----------------------------------------------------------------------------
