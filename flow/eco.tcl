@@ -102,7 +102,8 @@ if {[info procs mend_clock_sinks] ne ""} {
   }
   append text "\nClock sinks, ss, extracted parasitics\n$clock_text"
 }
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
+set slew_margin [expr {[env_list ECO_SLEW_MARGIN] ne "" ? $::env(ECO_SLEW_MARGIN) : $::env(SLEW_MARGIN)}]
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 repair_timing -hold -hold_margin [expr {[env_list ECO_HOLD_MARGIN] ne "" ? $::env(ECO_HOLD_MARGIN) : $::env(HOLD_MARGIN)}]
 
 # The top keeps its cells in the band and out of the channels.

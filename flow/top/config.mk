@@ -292,11 +292,15 @@ FINISH_EXTRA_SCRIPT           = top_vt_swap top_rtl_names
 # The third route read -2.3 ps of hold at the fast corner from scan_in[69]
 # through three RVT hold buffers, which no flavour swap can slow further.
 # The ECO repairs hold below ECO_HOLD_MARGIN on the finished top and routes
-# it again, and its database is the one handed off. At 5 ps, r15's repair
-# read +5.6 ps at an SRAM address pin whose driver's net the slew repair had
-# just buffered, and the rerouted, extracted top read -10.4 ps there; the
-# repair estimates the nets that it changes from their global route.
-export ECO_HOLD_MARGIN        = 25
+# it again, and its database is the one handed off. In r15 the slew repair
+# ahead of it, at the flow's 20% margin, buffered 73 nets of a top that had
+# no slew, load or fanout miss. The hold repair then read +5.6 ps at an SRAM
+# address pin behind one of them, which the rerouted, extracted top read at
+# -10.4 ps, since the repair estimates the nets that it changes from their
+# global route. The ECO's slew repair keeps to the limits themselves, and
+# hold is repaired to 10 ps; at 25 ps it took 3,660 hold buffers.
+export ECO_HOLD_MARGIN        = 10
+export ECO_SLEW_MARGIN        = 0
 export ECO_ROUTE_THREADS      = 12
 
 # ----------------------------------------------------------------------------
