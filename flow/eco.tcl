@@ -10,6 +10,32 @@ if {[env_list LEVEL_TCL] ne ""} {
 read_stage 6_final
 set ::clock_tree_built 1
 
+# Sign-off's functional mode times each scan input to the first flop of its
+# chain, so that flop is a port register there: after the ECO of b91522c it
+# read tile_rst_n[5] 51.0 ps from the mean, a flop that the level's list
+# (port_registers in top_common.tcl, which leaves the scan inputs out) did
+# not hold. In this stage the chain heads count too.
+if {[info procs port_registers] ne ""} {
+  rename port_registers data_port_registers
+  proc port_registers {} {
+    set registers [data_port_registers]
+    # The paths are read whole before any pin is asked for its clocks,
+    # which would free them.
+    set cells {}
+    foreach path [find_timing_paths -from [get_ports $::env(SCAN_IN_PORT)*] -path_delay max \
+                    -scenes ss -group_path_count 100000 -endpoint_path_count 1] {
+      lappend cells [get_cells -of_objects [get_property $path endpoint]]
+    }
+    foreach cell $cells {
+      set pin [get_pins -quiet [get_full_name $cell]/CLK]
+      if {[llength $pin] && [get_full_name [get_property $pin clocks]] eq "clk"} {
+        dict set registers [get_full_name $cell] $pin
+      }
+    }
+    return $registers
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Parasitics and constraints
 # ----------------------------------------------------------------------------
