@@ -132,18 +132,21 @@ their plusargs.
    * - B1
      - Clock port skew at the top. In run r12 the port register
        ``u_merge.order1_valid_q`` was clocked 48.3 ps after the mean at SS,
-       against 47.05 ps (5% of the period). In r13, after the tree stage
-       balanced the registers of functional ports, 3 of 918 port registers
-       were over at SS (57.5 ps at ``u_regfile.mismatch_count_q[11]``, a
-       chain end that drives a scan output), and one clock pin read 70.3 ps
-       of slew at TT against 60 ps, 77 um from its leaf buffer.
+       against 47.05 ps (5% of the period). In r13, 3 of 918 port registers
+       were over at SS (57.5 ps at ``u_regfile.mismatch_count_q[11]``) and
+       one clock pin read 70.3 ps of slew at TT against 60 ps. In r14 the
+       tree stage had ``u_regfile.cal_write_data[9]`` at +24.9 ps and
+       routing took it to 51.4 ps in sign-off; a leaf split in two groups
+       29 um apart read 88.6 ps of slew at TT.
      - medium
-     - The tree stage now balances the registers of every port but the scan
-       inputs and enable, and gives a register far from its leaf buffer a
-       buffer of its own. Not yet built through routing; the item stands in
-       the pending list until then.
+     - The flow judges a port register as sign-off does (its arrival midway
+       between early and late against the mean of those midpoints), and
+       mends port registers and split leaves at the clock tree stage, at
+       global route and in the ECO, each on its own parasitics; the ECO
+       also counts the first flop of each scan chain.
      - ``clocks`` check of the top's sign-off run (items
-       ``port_skew/func/SS/clk`` and ``slew/func/TT``), open in r13.
+       ``port_skew/func/SS/clk`` and ``slew/func/TT``): r15 passed, 34.6 ps
+       at SS (0 of 918 over) and 40.7 ps of slew at TT.
 
    * - B2
      - Sign-off's RTL check paired the top's register clones and column

@@ -10,11 +10,10 @@ placed copies of the hardened tile ``p0f_tile`` (63.504 by 76.140 um) in two
 rows around a feeder band, and the seven SRAMs in that band. Its functions,
 formats and registers are given in the Irenax-P0F specification and the
 Irenax-P0F interface document. The figures below come from the latest build of
-each level, run r13 for both, and the run is named
-with each figure.
+each level, run r15 for both, and the run is named with each figure.
 
-The design is not yet signed off at the top. One sign-off item stays open
-there, the clock port skew and clock-pin slew of section 5.
+Both levels are signed off (run r15, ``signoff`` ended SIGNOFF PASS at each
+level).
 
 2 Hand-off views
 ================
@@ -136,16 +135,20 @@ against the limit of 5% of the clock's period.
 =====  =========  ==========  ==========  ==========  ===================  ====
 Level  Clock      SS          TT          FF          Port skew at SS      Run
 =====  =========  ==========  ==========  ==========  ===================  ====
-tile   clk        199.9 ps    145.2 ps    114.5 ps    14.3 ps (47.05)      r13
-top    clk        413.2 ps    309.5 ps    251.5 ps    57.5 ps (47.05)      r13
-top    axi_clk    422.9 ps    309.2 ps    243.4 ps    19.9 ps (94.1)       r13
+tile   clk        199.9 ps    145.2 ps    114.5 ps    14.3 ps (47.05)      r15
+top    clk        417.7 ps    313.4 ps    255.2 ps    34.6 ps (47.05)      r15
+top    axi_clk    428.0 ps    313.2 ps    246.9 ps    23.1 ps (94.1)       r15
 =====  =========  ==========  ==========  ==========  ===================  ====
 
-The top's ``clk`` port skew misses its limit at 3 of 918 port registers at SS
-(worst ``u_regfile.mismatch_count_q[11]``, the last flop of a scan chain, at
-470.7 ps), and this item stands open in the sign-off pending list with one
-clock pin over the slew limit. The fix is in the top's clock tree stage of a
-later commit and takes effect when the top is built again.
+Sign-off takes each register's arrival midway between its early and late
+arrival. The top's port registers are the 918 ``clk`` registers on paths
+from or to its ports in functional mode, the first flop of each scan chain
+among them, since the functional mode times each scan input to that flop.
+The top's flow mends them, and splits clock leaves whose clock-pin slew is
+high, at the clock tree stage, at global route and in the ECO, each on its
+own parasitics. In r15 the worst port register read 34.6 ps at SS
+(``u_regfile.mismatch_count_q[11]``), 24.4 ps at TT and 18.9 ps at FF, and
+the worst clock-pin slew 40.7 ps at TT against 60 ps.
 
 The spread of clock arrivals over all registers, from the flow's final report
 on the same databases (rising edges), is given in the following table. The
@@ -154,10 +157,13 @@ top's ``clk`` figures include the tiles' own insertion delay of up to 181.2 ps.
 =====  =========  ==================  ==================  ====
 Level  Clock      SS                  FF                  Run
 =====  =========  ==================  ==================  ====
-tile   clk        171.4 to 228.4 ps   98.5 to 130.3 ps    r13
-top    clk        325.2 to 514.8 ps   186.7 to 360.4 ps   r13
-top    axi_clk    382.0 to 471.4 ps   219.3 to 272.0 ps   r13
+tile   clk        171.4 to 228.4 ps   98.5 to 130.3 ps    r15
+top    clk        325.4 to 551.9 ps   186.5 to 372.6 ps   r15
+top    axi_clk    384.2 to 480.5 ps   220.5 to 280.9 ps   r15
 =====  =========  ==================  ==================  ====
+
+The top's latest ``clk`` sink at SS is an SRAM clock pin
+(``u_front.u_gain_hi.u_ram``), behind its own clock buffer.
 
 The tile's Liberty states its insertion delay as clock tree paths of 145 to
 181 ps at SS, 110 to 136 ps at TT and 90 to 110 ps at FF (r13). The top's tree
@@ -287,8 +293,8 @@ following table.
 =====  ======  ======  ======  ===========================  ====
 Level  Share   VDD     VSS     Worst place                  Run
 =====  ======  ======  ======  ===========================  ====
-tile   1%      0.19%   0.24%   clock buffer of the tile     r13
-top    2%      1.69%   1.61%   SRAM ``u_front.u_gain_lo``   r13
+tile   1%      0.19%   0.24%   clock buffer of the tile     r15
+top    2%      1.69%   1.61%   SRAM ``u_front.u_gain_lo``   r15
 =====  ======  ======  ======  ===========================  ====
 
 The top's figure is an estimate, because it rests on the SRAMs' power, which
@@ -305,11 +311,11 @@ The figures are given in the following table.
 ======================================  ==========  ====
 Part                                    Power       Run
 ======================================  ==========  ====
-tile                                    4.45 mW     r13
-top, own cells                          12.3 mW     r13
-top, eight tiles at 4.45 mW             35.6 mW     r13
-top, seven SRAMs (estimate)             41.9 mW     r13
-top, total (estimate)                   89.9 mW     r13
+tile                                    4.45 mW     r15
+top, own cells                          12.4 mW     r15
+top, eight tiles at 4.45 mW             35.6 mW     r15
+top, seven SRAMs (estimate)             41.9 mW     r15
+top, total (estimate)                   89.9 mW     r15
 ======================================  ==========  ====
 
 Each SRAM counts at 6.0 mW, which is the 3.0 mW that its typical-only Liberty
@@ -324,8 +330,8 @@ same power is used for the top's IR drop.
 hand-off views, runs ``signoff`` whole on the tile and then on the top, and runs
 the project's own checks on the final databases. Every own check is also run on
 a bad input, which it must reject. The design is signed off when both
-``signoff`` runs end with SIGNOFF PASS and every own check passes. In r13 the
-tile passed and the top stayed open on the clock items of section 5.
+``signoff`` runs end with SIGNOFF PASS and every own check passes, as in r15
+(the top's run after its pending list was emptied; see the run's record).
 
 The project's own proof of the top's RTL against its synthesized netlist
 (``scripts/rtl_proof``) runs in ``make signoff`` beside sign-off's RTL check,

@@ -13,15 +13,15 @@ p0f_tile,synth_cells,20418
 p0f_tile,timed_endpoints,14972
 p0f_tile,wire_length_um,98714.9
 p0f_top,bench_event_interval_cycles,16
-p0f_top,cell_area_um2,5672.14
+p0f_top,cell_area_um2,5686.87
 p0f_top,core_area_um2,59834.9
 p0f_top,die_area_um2,60999.5
 p0f_top,excepted_endpoints,0
 p0f_top,exceptions,1
-p0f_top,hold_slack_ns,0.005306
+p0f_top,hold_slack_ns,0.010051
 p0f_top,period_ns,0.941
-p0f_top,power_mw,89.8731
-p0f_top,setup_slack_ns,0.01762
+p0f_top,power_mw,89.9203
+p0f_top,setup_slack_ns,0.007781
 p0f_top,synth_cells,36063
 p0f_top,timed_endpoints,31093
-p0f_top,wire_length_um,448593
+p0f_top,wire_length_um,449342

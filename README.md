@@ -12,96 +12,111 @@ slave.
 
 ![Routed top](doc/figures/top_route.png)
 
-The routed top of run r13, drawn by `make top-figure`: eight tiles in two rows
+The routed top of run r15, drawn by `make top-figure`: eight tiles in two rows
 around the feeder band with its seven SRAMs, and the scan wires on M7 over the
 lower tiles to the south edge. The routed tile is shown in
 doc/figures/tile_route.png.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the clean build r13: both levels built from an empty build
-folder with the flow of commit 8b89d34 and checked by `make signoff` at commit
-e766ded, which changes no stage input. `signoff run --release` on that build
-gave the following verdicts.
+Release 1.1 is the build r15 (record in runs/r15_clean_build_clock_sinks.rst):
+both levels built from an empty build folder by `make signoff
+SIGNOFF_RECORD=--record`, started at commit dbbf4c4 and, after four changes
+to the top's finish and ECO (two of those runs were stopped before their
+end), ended at commit f8942d9, with each stage run again only where its
+inputs' content had changed (the tile and the top through routing ran
+once). `signoff run --release` on that build, in folders of
+their own, gave the following verdicts.
 
 | Level | Release verdict | Signed off |
 |---|---|---|
 | `p0f_tile` | SIGNOFF PASS, 28 checks pass | yes |
-| `p0f_top` | SIGNOFF FAIL, 29 checks pass, clocks fails | no |
+| `p0f_top` | SIGNOFF PASS, 30 checks pass | yes |
 
-The tile is signed off. The top is not: its clocks check fails on port skew
-and on the slew of one clock pin, an item of the design (not of the tool)
-that stands in signoff/pending and is described below. Every other check of
-the top passes, among them slack in both modes at SS, TT and FF, electrical,
-ir, drc, lvs, equiv, rtl, gatesim, coverage and mutants. The hand-off views
-of both levels are built by `make` into build/views/ and described in
-doc/integration.rst.
+Both levels are signed off. The top's release run followed its recorded run
+on the same build (record check 15 of 15 within 2%). The hand-off views of both levels are built by `make` into
+build/views/ and described in doc/integration.rst. Release 1.0 (run r13)
+signed off the tile only; its top failed the clocks check.
 
 ## Targets and results
 
 The table below gives each target of the specification against its figure
-from run r13, the clean build of both levels (record in
-runs/r13_clean_build_signoff.rst). Both levels were built from an empty build
-folder with the flow of commit 8b89d34, and `make signoff
-SIGNOFF_RECORD=--record` ran on that build at commit e766ded, which changes no
-stage input. Figures marked *flow* come from the project's own OpenROAD
-reports or scripts, the others from `signoff`.
+from run r15 (record in runs/r15_clean_build_clock_sinks.rst), whose final
+`make signoff SIGNOFF_RECORD=--record` ran at commit f8942d9; the top's
+sign-off step ran once more at f68629c, which only empties the pending list.
+Figures marked *flow* come from the project's own OpenROAD reports or
+scripts, the others from `signoff`.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Event interval | 16 cycles | 16.00 (`FIGURE event_interval_cycles`) | r13, e766ded | met |
-| Testbench | every run passes | 12 of 12 runs at each level | r13, e766ded | met |
-| Gate-level runs | every run from every start | 24 of 24 at each level, synthesized and final netlists | r13, e766ded | met |
-| Coverage | 90% lines and branches | 100% and 100% at both levels | r13, e766ded | met |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30 and 20 of 20 at each level | r13, e766ded | met; two survivors argued unobservable |
-| Pair latency | identical, at most 26 cycles | 11 cycles for every pair (*flow*) | r13, e766ded | met |
-| Tile setup at SS, 941 ps | slack >= 0 | +86.5 ps | r13, 8b89d34 | met |
-| Tile hold at FF | slack >= 0 | +5.0 ps | r13, 8b89d34 | met |
-| Top setup at SS | slack >= 0 | +17.6 ps | r13, 8b89d34 | met |
-| Top hold at FF | slack >= 0 | +5.3 ps | r13, 8b89d34 | met |
-| Scan enable in shift | slack >= 0 at 10 ns, every corner | tile +3,204 ps, top +3,611 ps at SS | r13, 8b89d34 | met |
-| Flat timing, both levels | every mode and corner | func setup +17.6 ps at SS, hold +5.3 ps at FF; shift setup +2,182.6 ps at SS, hold +5.3 ps at FF (*flow*) | r13, e766ded | met |
-| Stage balance | within 150 ps of the tightest | 102.3 ps spread, p11 +94.8 to p05 +197.1 ps (*flow*) | r13, 8b89d34 | met |
-| Flop fanout | at most 24 loads after routing | tile 21, top 24 (*flow*) | r13, 8b89d34 | met |
-| SLVT share | at most 32% | tile 12.4%, top 10.4% (*flow*) | r13, 8b89d34 | met |
-| Clock-pin slew at TT | 60 ps | tile 29.0 ps, top 70.3 ps at 1 of 5,738 pins | r13, 8b89d34 | open at the top |
-| Port skew at SS | 5% of the period (47.05 ps) | tile 14.3 ps, top 57.5 ps at 3 of 918 registers (48.1 ps at TT) | r13, 8b89d34 | open at the top |
-| Static IR drop | 1% tile, 2% top | tile 0.24%, top 1.69% (VDD) and 1.61% (VSS) | r13, 8b89d34 | met |
-| Power on the workload | figure only | tile 4.45 mW, top 89.9 mW, of which the SRAMs 41.9 mW (estimate) | r13, 8b89d34 | figure only |
-| Tile outline | near 1:1.2, 62% start | 63.504 x 76.140 um (4,835 um2), 1.199, 62.3% | r13, 8b89d34 | met |
-| Top floorplan | channels at most 10 um, die about 290 x 215 um | 9.072 um, die 283.824 x 214.920 um | r13, 8b89d34 | met |
-| Top utilization | not set | 43.1% of the free area (*flow*) | r13, e766ded | figure only |
-| Routing | no overflow, no violations | tile 0 and 0, top 0 and 0 | r13, 8b89d34 | met |
-| Scan | chains of at most 512 flops, full scan | tile 8 chains, 342 to 457; top 12 own chains, 510 to 512 with every copy; shift passes through all 76 (*flow*) | r13, e766ded | met |
-| Sizes | size check: at most 1.5 times `cells` (52,000 and 34,000), buffers and ties aside | tile 18,871 and top 32,774 logic cells against 78,000 and 51,000 (synthesized 20,418 and 36,063 with buffers) | r13, 8b89d34 | met |
-| Sign-off | SIGNOFF PASS at both levels | tile PASS (27 checks pass); top OPEN, 28 checks pass, clocks open | r13, e766ded | open at the top |
+| Event interval | 16 cycles | 16.00 (`FIGURE event_interval_cycles`) | r15, f8942d9 | met |
+| Testbench | every run passes | 12 of 12 runs at each level | r15, f8942d9 | met |
+| Gate-level runs | every run from every start | 24 of 24 at each level, synthesized and final netlists | r15, f8942d9 | met |
+| Coverage | 90% lines and branches | 100% and 100% at both levels | r15, f8942d9 | met |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30 and 20 of 20 at each level | r15, f8942d9 | met; two survivors argued unobservable |
+| Pair latency | identical, at most 26 cycles | 11 cycles for every pair (*flow*) | r15, f8942d9 | met |
+| Tile setup at SS, 941 ps | slack >= 0 | +86.5 ps | r15, f8942d9 | met |
+| Tile hold at FF | slack >= 0 | +5.0 ps | r15, f8942d9 | met |
+| Top setup at SS | slack >= 0 | +7.8 ps | r15, f8942d9 | met |
+| Top hold at FF | slack >= 0 | +10.1 ps | r15, f8942d9 | met |
+| Scan enable in shift | slack >= 0 at 10 ns, every corner | tile +3,204 ps, top +3,577 ps at SS | r15, f8942d9 | met |
+| Flat timing, both levels | every mode and corner | func setup +7.8 ps at SS, hold +5.6 ps at FF; shift setup +2,140.9 ps at SS, hold +5.6 ps at FF (*flow*) | r15, f8942d9 | met |
+| Stage balance | within 150 ps of the tightest | 102.3 ps spread, p11 +94.8 to p05 +197.1 ps (*flow*) | r15, f8942d9 | met |
+| Flop fanout | at most 24 loads after routing | tile 21, top 24 (*flow*) | r15, f8942d9 | met |
+| SLVT share | at most 32% | tile 12.4%, top 10.2% (*flow*) | r15, f8942d9 | met |
+| Clock-pin slew at TT | 60 ps | tile 29.0 ps, top 40.7 ps | r15, f8942d9 | met |
+| Port skew at SS | 5% of the period (47.05 ps) | tile 14.3 ps, top 34.6 ps, 0 of 918 registers over (24.4 ps at TT) | r15, f8942d9 | met |
+| Static IR drop | 1% tile, 2% top | tile 0.24%, top 1.69% (VDD) and 1.61% (VSS) | r15, f8942d9 | met |
+| Power on the workload | figure only | tile 4.45 mW, top 89.9 mW, of which the SRAMs 41.9 mW (estimate) | r15, f8942d9 | figure only |
+| Tile outline | near 1:1.2, 62% start | 63.504 x 76.140 um (4,835 um2), 1.199, 62.3% | r15, f8942d9 | met |
+| Top floorplan | channels at most 10 um, die about 290 x 215 um | 9.072 um, die 283.824 x 214.920 um | r15, f8942d9 | met |
+| Top utilization | not set | 43.2% of the free area (*flow*) | r15, f8942d9 | figure only |
+| Routing | no overflow, no violations | tile 0 and 0, top 0 and 0 | r15, f8942d9 | met |
+| Scan | chains of at most 512 flops, full scan | tile 8 chains, 342 to 457; top 12 own chains, 510 to 512 with every copy; shift passes through all 76 (*flow*) | r15, f8942d9 | met |
+| Sizes | size check: at most 1.5 times `cells` (52,000 and 34,000), buffers and ties aside | tile 18,871 and top 32,774 logic cells against 78,000 and 51,000 (synthesized 20,418 and 36,063 with buffers) | r15, f8942d9 | met |
+| Sign-off | SIGNOFF PASS at both levels | tile PASS (27 checks pass); top PASS (29 checks pass) | r15, f68629c | met |
 
 The power figures are sign-off's, on the workload of the testbench, and the
 top's includes the seven SRAMs by their typical-only model, so it is an
 estimate. The top's IR analysis counts 3 mW more for each SRAM on top of that.
 
-The one open item stands in signoff/pending. The top's clocks check fails on
-port skew (57.5 ps at SS against 47.05 ps, at 3 of 918 port registers, worst
-`u_regfile.mismatch_count_q[11]`, the last flop of a scan chain, which drives
-`scan_out[70]` in func mode) and on the slew of one clock pin (70.3 ps at TT
-against 60 ps, at a register that the tree builder hung 77 um from its leaf
-buffer). The r13 tree stage balanced only the registers of functional ports.
-Commit 636232c makes it balance the registers of every port but the scan
-inputs and enable, and gives a register far from its leaf buffer a buffer of
-its own. Run r14 built the top with it as far as the routed, finished
-database: the tree stage read the port registers at -11.6 to +26.3 ps, but
-routing took `u_regfile.cal_write_data[9]` to +54.5 ps in the flow's own
-extracted reading, so the fix is not enough and the item stays open. The port
-registers' spread has to be mended on routed parasitics. The stages of the top
-at this commit differ from those that built r13.
+Nothing stands in signoff/pending. The top's clocks item of r13 (port skew
+57.5 ps at SS, clock-pin slew 70.3 ps at TT) is closed in r15 at its cause.
+Sign-off judges a port register by its clock arrival midway between early
+and late against the mean of those midpoints; the flow now measures the
+same, with the SDC helper's mean, and mends the port registers (a register
+more than 25 ps from the mean moves to a leaf of its own clock head nearer
+the mean) and split leaves (a leaf over 55 ps of clock-pin slew at SS gives
+its far registers a buffer of their own) at the tree stage, at global route
+and in the ECO. In r15 the tree stage left the worst register,
+`u_regfile.cal_write_data[9]`, at +24.9 ps, global route found it at +47.2 ps
+(as in r14) and moved it to +6.6 ps, and split one leaf of 101 ps. The ECO also counts the first flop of each
+scan chain, which sign-off's functional mode times from its scan input.
 
-`make signoff` on r13 gave 38 of its 39 summary lines PASS or N/A; the one
-FAIL is the top's sign-off run above. Every own check passed: scan shift
-through all 76 chains, the four-state run, the proof of the top's RTL against
-its synthesized netlist, flat timing in both modes at SS, TT and FF, pair
-latency, utilization and the final reports (stage balance, flop fanout, SLVT
-share), and each rejected its bad input. Sign-off's rtl check, open on r12,
-passed on r13 with its default draw and with two others.
+Known weaknesses, none of them failing:
+
+- The tree stage and global route still leave the scan inputs out of their
+  port registers (port_registers in flow/top_common.tcl); only the ECO adds
+  the eight chain heads. Changing the level's list reruns every stage of
+  the top, so it waits for the next rebuild of the top.
+- The tree stage and global route read the SDC before their parasitics, so
+  the register that port budgets count from is chosen without wires there
+  (the routed sessions now read in sign-off's order).
+- The ECO repairs hold on estimated parasitics of the nets that it changes;
+  r15 needed its slew repair held to the limits to keep that estimate close.
+- The top's setup margin at SS is 7.8 ps, against the tile's 86.5 ps.
+
+The top's sign-off run in the final `make signoff` of r15 (f8942d9) failed
+only because the pending row stood with nothing under it. After the row was
+removed (f68629c), the top's sign-off step ran again on the same build,
+while the make's own checks were still running, and ended `SIGNOFF PASS
+p0f_top: 29 passed`; the make's closing summary, written after it, read
+"all 39 lines pass" (38 PASS, 1 N/A: the project sets no clock slew limit
+of its own in its SDCs). Every own check passed: scan
+shift through all 76 chains, the four-state run, the proof of the top's RTL
+against its synthesized netlist, flat timing in both modes at SS, TT and FF,
+pair latency, utilization and the final reports (stage balance, flop
+fanout, SLVT share), and each rejected its bad input.
 
 ## RTL freeze
 
@@ -152,7 +167,9 @@ sign-off command: only its SIGNOFF PASS at both levels signs the design off.
 | `make records RUN=rNN` | the build's lists of clones and column copies into runs/ |
 
 CI (`bash .ci/run`) passed all 13 of its steps on a clean clone of commit
-2f5db79, in 976 s while other runs shared the machine.
+dbbf4c4, in 835 s. The later commits change only the top's finish, ECO and
+final report and the pending list, which CI does not run; on a clean clone
+of f68629c it passed again, 13 of 13 in 833 s.
 
 build/ is a link to a folder under /var/cache on the development machines and
 a plain folder elsewhere. Every stage reruns when the content of its inputs
