@@ -7,6 +7,9 @@ trigger word per event on ``clk`` and is configured over AXI4-Lite on
 ``axi_clk``. Inside it, eight copies of ``p0f_tile`` take the broadcast photon
 records and return their best-four lists. The ports and registers of both are
 given here, with the word formats of the Irenax-P0F specification, section 3.
+They are those of release 1.1, except where a statement is marked as the
+window ECO's. The window ECO adds the MASS_WINDOW register to the top and
+changes no port.
 
 1 Top ports
 ===========
@@ -77,6 +80,9 @@ Chains      Registers                            Clock
 75          the top's own                        axi_clk
 ==========  ===================================  =========
 
+With the window ECO, the 16 flops of MASS_WINDOW lie on chains 64 to 74, and
+no chain is added.
+
 2 Register map
 ==============
 
@@ -96,6 +102,7 @@ Offset   Name             Kind    Reset        Bits
 0x008    THRESHOLD        CFG     0x00000000   [9:0] plane X, [25:16] plane Y
 0x00C    WINDOW           CFG     0x00000000   [3:0] plane X, [19:16] plane Y
 0x010    MASS_REF         CFG     0x00000000   [15:0] reference mass
+0x014    MASS_WINDOW      CFG     0x0000FFFF   [15:0] window w (window ECO)
 0x020    EVENT_COUNT      RO      0x00000000   [15:0] trigger words sent
 0x024    FRAMING_COUNT    RO      0x00000000   [15:0] plane X, [31:16] plane Y
 0x028    MISMATCH_COUNT   RO      0x00000000   [15:0] mismatched cluster words
@@ -120,6 +127,15 @@ STATUS bits are set by the events named in the specification, sections 4.2,
 section 9, registered. It is 0 in reset and becomes 1 a few cycles after
 ``rst_n`` is released, because ``run`` is then 0 and the datapath is empty, so
 STATUS reads 0x00000001 once the block has settled.
+
+Release 1.1 has no MASS_WINDOW. The window ECO adds it as a CFG register that
+holds the mass window w of the Irenax-P0F specification, section 8.1, and a
+write while ``STATUS.drained`` is 0 completes with SLVERR and leaves w as it
+was. MASS_WINDOW is read under the same rules as every other register, so a
+read while the compute domain is in reset completes with SLVERR and returns 0
+(section 2.3). ``rst_n`` returns it to 0x0000FFFF and ``axi_rst_n`` alone
+leaves it unchanged, as for the other configuration registers (specification,
+section 2.2).
 
 2.2 SRAM windows
 ----------------
@@ -157,6 +173,10 @@ read or write of an SRAM window while ``STATUS.drained`` is 0   SLVERR
 any access while the compute domain is in reset                 SLVERR
 ==============================================================  =============
 
+In release 1.1 offset 0x014 is not in the map, so every access there completes
+with SLVERR. With the window ECO it holds MASS_WINDOW and answers OKAY under
+the rules above, and 0x018 and 0x01C remain outside the map.
+
 3 Where requests meet
 =====================
 
@@ -182,6 +202,10 @@ a skid buffer                                     buffer, the datapath drains,
                                                   set
 CFG write or SRAM access while running or not     SLVERR, nothing changes
 drained
+MASS_WINDOW write while an event is in the merge  SLVERR, because
+(window ECO)                                      ``STATUS.drained`` is 0, so
+                                                  every event is filtered with
+                                                  one window
 run set while a CFG write is in flight            accesses are served in order,
                                                   so the CFG write completes
                                                   first
@@ -203,7 +227,8 @@ the compute domain                                except an SRAM write already
 
 Every input and output of the tile is registered at the tile's edge. The
 budget is 500 ps against ``clk`` for every signal port, with minimum delays of
-0, and 5 ns in shift mode. The tile's ports are listed in the following table.
+0, and 5 ns in shift mode. The window ECO leaves the tile and its ports as
+they are in release 1.1. The tile's ports are listed in the following table.
 
 =====================  ====  ================================================
 Port                   Dir   Function

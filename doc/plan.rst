@@ -38,6 +38,12 @@ event and each tile evaluates ceil(N(N-1)/16) pair slots. At N = 16 the
 interval is 16 cycles (66.4 million events per second), and each of the eight
 tiles evaluates 15 of the 120 pairs.
 
+Release 1.1 is the signed-off design. The window ECO changes its top and
+leaves the tile as released. It adds the MASS_WINDOW register, with which the
+trigger word can be narrowed to pairs near the reference mass (section 8.1).
+Statements that hold only with the ECO are marked as the window ECO's, and
+figures that it changes are given for both releases.
+
 2 Clocks, resets and modes
 ==========================
 
@@ -68,11 +74,12 @@ following table.
 ===========  ========  ========================================================
 Reset        Domain    Effect when asserted alone
 ===========  ========  ========================================================
-rst_n        clk       Clears the datapath control, event state, configuration
-                       and status registers and the counters. SRAM contents are
-                       kept. ``strip_x_ready``, ``strip_y_ready``,
-                       ``clus_ready`` and ``trig_valid`` are low from the first
-                       cycle after rst_n is sampled low. AXI4-Lite accesses to
+rst_n        clk       Returns the datapath control, event state,
+                       configuration and status registers and the counters to
+                       their reset values. SRAM contents are kept.
+                       ``strip_x_ready``, ``strip_y_ready``, ``clus_ready``
+                       and ``trig_valid`` are low from the first cycle after
+                       rst_n is sampled low. AXI4-Lite accesses to
                        compute-domain targets complete with SLVERR.
 axi_rst_n    axi_clk   Returns the AXI4-Lite engine to idle. ``axi_awready``,
                        ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and
@@ -83,6 +90,10 @@ axi_rst_n    axi_clk   Returns the AXI4-Lite engine to idle. ``axi_awready``,
                        for a later transfer. Configuration and datapath are
                        unchanged.
 ===========  ========  ========================================================
+
+In release 1.1 every one of these reset values is 0. With the window ECO,
+``rst_n`` returns MASS_WINDOW to 0x0000FFFF, and ``axi_rst_n`` alone leaves it
+unchanged, as it leaves the rest of the configuration.
 
 ``rst_n`` is registered on entry and distributed by a registered tree of three
 stages in the top (entry, band, unit). Each tile registers its ``rst_n`` port on
@@ -133,8 +144,8 @@ Scan is full. Every flip-flop is an ASAP7 scan flop (SDFH, whose only output is
 QN, so a chain inverts at every flop), and every chain holds at most 512 flops
 on one clock. Chains are stitched by location after placement. A register
 copied later for fanout, or for a tile column, is placed on the chain behind
-its original. The chains of each level are given in the following
-table.
+its original. The chains of each level are given in the following table, with
+the top's ``clk`` chains once for release 1.1 and once with the window ECO.
 
 ==========  ======  =========  =======  ===========  ==========================
 Level       Chains  Clock      Flops    Length       Flops counted
@@ -142,6 +153,9 @@ Level       Chains  Clock      Flops    Length       Flops counted
 tile        8       clk        2,906    342 to 457   2,737 registers, 169 clones
 top         11      clk        5,614    510 to 512   5,128 registers, 285
                                                      clones, 201 column copies
+top         11      clk        5,630    510 to 512   the 5,614 of release 1.1
+                                                     and the 16 of MASS_WINDOW
+                                                     (window ECO)
 top         1       axi_clk    124      124          124 registers
 ==========  ======  =========  =======  ===========  ==========================
 
@@ -151,6 +165,15 @@ are cut equal at placement, and chain 6 grows to 457 flops because 115 of the
 clones lie in its strip. The top's ``clk`` chains are cut with every register
 counted as the copies that it will get, because those chains have 11 x 512 =
 5,632 places for 5,614 flops.
+
+The window ECO adds exactly the 16 flops of MASS_WINDOW to the top's ``clk``
+chains and no register in its compare. Those chains then hold 5,630 flops in
+their 5,632 places, the block holds 29,002 flops in all, and the scan ports
+stay at 76 chains.
+
+In both releases the ``trig_valid`` and ``trig_word`` registers are scan flops
+on the top's chains, so in shift mode those ports carry chain data, which the
+receiver must ignore.
 
 3 Data formats
 ==============
@@ -229,7 +252,8 @@ Bits        Field     Meaning
 
 Entry 0 is the best. An entry holds ``valid`` in [24], ``i`` in [23:20], ``j``
 in [19:16] and the mass m in [15:0]. Valid entries come first, and an entry that
-is not valid is all zeros.
+is not valid is all zeros. With the window ECO, an entry outside the mass
+window is not valid either (section 8.1).
 
 4 Strip inputs and peak finders
 ===============================
@@ -450,6 +474,39 @@ events. ``trig_valid`` is 1 for one cycle per event, every event included, also
 one without photons. All eight ``list_valid`` pulses fall in one cycle, and the
 top asserts this.
 
+8.1 Mass window
+---------------
+
+Release 1.1 has no mass window, and its trigger word carries the four entries
+of the third level as they are. The window ECO adds the MASS_WINDOW register,
+whose bits [15:0] hold the window w (Irenax-P0F interface document, section
+2.1). The window is applied in the merge to the four entries leaving the third
+level, before the trigger-word register. An entry is kept when it is valid and
+its distance d is at most w, where d = abs(m - mass_ref) is the 16-bit value
+that the tiles compute (section 7.2). Every other entry is all zeros, and
+``pairs`` counts the kept entries. Because the entries are ordered by d, the
+kept entries stay first. ``trig_valid`` is still 1 for one cycle per event,
+also when no entry is kept, and EVENT_COUNT counts that event.
+
+The tile, its ports and ``list_data`` are unchanged, so a tile's list can hold
+a valid entry that the trigger word drops. The compare adds no register, and
+the trigger word still follows ``list_valid`` by 7 cycles, with one event
+accepted every 16 cycles. The reset value 0x0000FFFF keeps every valid entry,
+so with MASS_WINDOW never written the trigger word equals release 1.1's for
+every input.
+
+The following table works one event through the window, with MASS_REF = 135
+and third-level entries of m = 134, 137, 140 and 160 (d = 1, 2, 5 and 25).
+
+==========  ==============================  =========
+w           Entries kept                    ``pairs``
+==========  ==============================  =========
+0xFFFF      all four                        4
+5           m = 134, 137 and 140            3
+4           m = 134 and 137                 2
+0           none                            0
+==========  ==============================  =========
+
 9 Run control and drain
 =======================
 
@@ -464,9 +521,10 @@ set. Setting ``run`` removes the stop.
 The datapath has drained when ``run`` is 0, the three inputs have completed
 the same number of events, and the cluster buffer, the matcher, the event
 buffers, the broadcaster, the tiles and the merge are all empty. Datapath
-configuration (THRESHOLD, WINDOW, MASS_REF) and the calibration SRAMs can be
-written only while the datapath has drained, and the SRAMs can be read only
-then. Otherwise the access completes with SLVERR and changes nothing.
+configuration (THRESHOLD, WINDOW and MASS_REF, and with the window ECO also
+MASS_WINDOW) and the calibration SRAMs can be written only while the datapath
+has drained, and the SRAMs can be read only then. Otherwise the access
+completes with SLVERR and changes nothing.
 
 10 Configuration interface
 ==========================

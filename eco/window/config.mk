@@ -1,0 +1,46 @@
+# ============================================================================
+# config.mk: mass window ECO settings on the top's
+# ============================================================================
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../../flow/top/config.mk
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+# The patched copy of the sources, which window-sources writes
+WINDOW_RTL                    = $(PROJECT_ROOT)/build/eco/window/src/rtl
+
+export VERILOG_FILES          = $(WINDOW_RTL)/p0f_pkg.sv \
+                                $(filter-out %/p0f_pkg.sv,$(sort $(wildcard $(WINDOW_RTL)/*.sv)))
+
+# ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+# The released top's routed database and its chain list
+export WINDOW_START           = $(PROJECT_ROOT)/build/top/6_1_eco.odb
+export WINDOW_CHAINS          = $(PROJECT_ROOT)/build/top/scan_chains_final.txt
+export WINDOW_CONES           = $(PROJECT_ROOT)/build/eco/window/cones.json
+
+# New registers are clocked from a leaf of the ungated clk and join its
+# chains, the top's own chains 64 to 74.
+export CLOCK_PORT             = clk
+export WINDOW_CHAIN_INPUTS    = scan_in[64] scan_in[65] scan_in[66] scan_in[67] scan_in[68] \
+                                scan_in[69] scan_in[70] scan_in[71] scan_in[72] scan_in[73] \
+                                scan_in[74]
+
+# ----------------------------------------------------------------------------
+# Hand-off
+# ----------------------------------------------------------------------------
+export FINAL_STAGE            = 7_window
+export VIEW_SOURCE            = $(FINAL_STAGE)
+
+# ----------------------------------------------------------------------------
+# Frozen table
+# ----------------------------------------------------------------------------
+# What sign-off holds unchanged from the released database
+export WINDOW_FROZEN_START    = build/top/6_1_eco.odb
+export WINDOW_FROZEN_KEEP     = ports pins pin_order outline placement clock_tree
+export WINDOW_FROZEN_FILL     = FILLER_*
+export WINDOW_FROZEN_REASON   = the ECO adds the MASS_WINDOW registers to the clk tree and its chains, \
+                                removes the gates that the patch leaves without loads, and draws \
+                                the fill again around the new cells

@@ -1,0 +1,58 @@
+# ============================================================================
+# window_stages.mk: stages of the mass window ECO
+# ============================================================================
+# Read after common.mk, with the window's settings and build folder.
+
+RELEASED = $(PROJECT_ROOT)/build/top
+
+cones_files = $(BUILD_DIR)/1_synth.v $(RELEASED)/1_synth.v $(RELEASED)/1_synth_named.v \
+              scripts/window_cones.py
+cones_vars  = DESIGN_NAME
+
+window_place_files = $(WINDOW_START) $(WINDOW_CHAINS) $(BUILD_DIR)/cones.json $(COMMON_TCL) \
+                     $(FLOW_DIR)/window_place.tcl $(SDC_FILE) $(BLOCK_LIB_FILES)
+window_place_vars  = $(BACKEND_VARS) CLONE_FANOUT CLOCK_PORT WINDOW_CHAIN_INPUTS SCAN_MAX_LENGTH \
+                     SLEW_MARGIN SETUP_MARGIN ECO_HOLD_MARGIN WINDOW_FROZEN_START \
+                     WINDOW_FROZEN_KEEP WINDOW_FROZEN_FILL WINDOW_FROZEN_REASON
+
+window_route_files = $(BUILD_DIR)/7_1_window_place.odb $(BUILD_DIR)/7_1_window_changes.txt \
+                     $(COMMON_TCL) $(FLOW_DIR)/window_route.tcl $(SDC_FILE) $(BLOCK_LIB_FILES) \
+                     $(KLAYOUT_TECH_FILE) $(ADDITIONAL_GDS)
+window_route_vars  = $(BACKEND_VARS) ECO_ROUTE_THREADS FILL_MASTERS GDS_FILES RCX_RULES
+
+$(STAMPS)/cones.sha:        $(BUILD_DIR)/1_synth.v
+$(STAMPS)/window_place.sha: $(BUILD_DIR)/cones.json
+$(STAMPS)/window_route.sha: $(BUILD_DIR)/7_1_window_place.odb
+
+# ----------------------------------------------------------------------------
+# Cones
+# ----------------------------------------------------------------------------
+$(BUILD_DIR)/cones.json $(BUILD_DIR)/1_synth_named.v &: $(STAMPS)/cones.sha
+	/usr/bin/time -f '%e' -o $(LOGS)/7_0_cones.time \
+	  python3 scripts/window_cones.py --top $(DESIGN_NAME) \
+	  --released $(RELEASED)/1_synth.v --released-named $(RELEASED)/1_synth_named.v \
+	  --patched $(BUILD_DIR)/1_synth.v \
+	  --libraries "$(WC_NLDM_LIB_FILES) $(MACRO_LIB_FILES)" \
+	  --cones $(BUILD_DIR)/cones.json --named $(BUILD_DIR)/1_synth_named.v \
+	  --report $(REPORTS)/7_0_cones.rpt > $(LOGS)/7_0_cones.log 2>&1 \
+	  || { tail -30 $(LOGS)/7_0_cones.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+$(BUILD_DIR)/7_1_window_place.odb $(BUILD_DIR)/7_1_window_changes.txt &: $(STAMPS)/window_place.sha
+	$(call OPENROAD,window_place,7_1_window_place)
+
+# ----------------------------------------------------------------------------
+# Route, fill and GDS
+# ----------------------------------------------------------------------------
+WINDOW_FILES = $(foreach suffix,odb def v gds,$(BUILD_DIR)/7_window.$(suffix))
+
+$(WINDOW_FILES) &: $(STAMPS)/window_route.sha
+	$(call OPENROAD,window_route,7_2_window_route)
+	$(call STREAM,7_window)
+
+.PHONY: cones window-place window-route
+cones:        $(BUILD_DIR)/cones.json
+window-place: $(BUILD_DIR)/7_1_window_place.odb
+window-route: $(WINDOW_FILES)
