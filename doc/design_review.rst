@@ -176,3 +176,100 @@ their plusargs.
        4.97 ns that sign-off leaves, with its hold check at the launch edge.
      - ``slack`` check of both sign-off runs in mode shift at SS, TT and FF
        (r13: +3.204 ns at the tile, +3.611 ns at the top, at SS).
+
+2 Mass window ECO
+=================
+
+The MASS_WINDOW change was reviewed before its patch was written, by a reader
+who was given only the specification and the change. The reader worked the
+window at 0, at its reset value and between the distances of one event, a
+configuration write racing an event, each reset alone and scan through the
+change, and reported the cases in the following table. Twenty-one further
+cases came out clean, among them ties of distance, d equal to w, events with
+fewer than four pairs and both resets together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - The top's ``clk`` chains hold 5,614 flops in 11 x 512 = 5,632 places.
+       MASS_WINDOW takes 16 of the 18 free places, so three more flops (a
+       register on the window compare, or more clones) need a twelfth chain
+       and two more scan ports, which the change rules out.
+     - high
+     - The patch adds exactly the 16 MASS_WINDOW flops and no register in
+       the compare, and the ECO places them on the free places of chains 64
+       to 74, which then hold 5,630 flops (specification, section 2.4).
+     - The ECO's chain list, which refuses a chain over 512 flops, and the
+       ``window-scan`` step of ``make signoff``, a shift through every chain
+       of the ECO's database.
+   * - W2
+     - The change does not say where the window is applied. Applied in the
+       tile it needs a new tile port, and after the trigger-word register it
+       eats into the 375 ps output budget.
+     - medium
+     - The window is applied in the merge to the entries that leave its
+       third level, and the tile is unchanged (specification, section 8.1).
+     - Bench run ``test=window_cuts``, whose trigger words come in the same
+       cycles as release 1.1's, and the ECO's frozen check, which holds the
+       tiles and every port.
+   * - W3
+     - Offset 0x014 answered SLVERR in release 1.1, so a write of 0 there
+       was harmless. It now sets w to 0 and clears every entry.
+     - medium
+     - The interface document states both releases' answers at 0x014 and
+       keeps 0x018 and 0x01C unmapped (section 2.3).
+     - Bench runs ``test=axi`` (unmapped offsets, no alias into MASS_WINDOW)
+       and ``test=window_axi`` (read-back, strobes, SLVERR while running).
+   * - W4
+     - The first access after ``rst_n`` is not pinned to a cycle, in release
+       1.1 as now, so a first read or write of MASS_WINDOW may answer SLVERR
+       or OKAY.
+     - medium
+     - No fix. The released text stands, since the edges are not given in
+       the specification and the change does not ask for them.
+     - Bench run ``test=window_rst`` accepts either answer in the first
+       cycle after release, and checks that an OKAY write took effect.
+   * - W5
+     - "Read back at any time" does not hold during ``rst_n``, when every
+       access completes with SLVERR and returns 0.
+     - low
+     - MASS_WINDOW is read under the rules of every register (interface
+       document, section 2.1).
+     - Bench run ``test=window_rst``, reads and writes during reset.
+   * - W6
+     - "Kept" is not defined. An invalid entry is all zeros, so its d of 0
+       passes any window, and two photons at w = 10 could give ``pairs`` = 4.
+     - low
+     - An entry is kept when it is valid and its d is at most w, and every
+       other entry is all zeros (specification, section 8.1).
+     - Bench run ``test=window_cuts`` against the model, and the model's own
+       tests of the window.
+   * - W7
+     - The change does not say whether an event with no kept entry still
+       sends a trigger word.
+     - low
+     - ``trig_valid`` still comes once per event, and EVENT_COUNT counts it
+       (specification, section 8.1).
+     - Bench run ``test=window_cuts`` at w = 0, which compares every
+       trigger word with the model's.
+   * - W8
+     - The plan's list of datapath configuration, its reset table and its
+       scan counts still describe release 1.1 alone.
+     - low
+     - Sections 2.2, 2.4 and 9 of the specification name MASS_WINDOW and
+       give both releases' figures.
+     - Bench run ``test=window_axi``, a MASS_WINDOW write while running.
+   * - W9
+     - In shift mode ``trig_valid`` and ``trig_word`` carry chain data,
+       against "all zeros in every other cycle". This holds in release 1.1
+       too.
+     - low
+     - The specification says so in section 2.4.
+     - Text only, since no functional check reads the ports in shift mode.

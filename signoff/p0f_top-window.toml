@@ -19,7 +19,7 @@ gds   = "build/eco/window/7_window.gds"
 # ----------------------------------------------------------------------------
 # The frozen table is in the included file, which the ECO writes. No
 # released cell moves, and the ECO adds at most twice the cells that the
-# patch synthesizes to (1,142 cone cells and registers, without the
+# patch synthesizes to (1,023 cone cells and registers, without the
 # synthesis buffers).
 [[goal]]
 figure = "cells_moved"
@@ -27,7 +27,7 @@ max    = 0
 
 [[goal]]
 figure = "cells_added"
-max    = 2284
+max    = 2046
 
 [[goal]]
 figure = "cells_removed"

@@ -9,26 +9,18 @@ diff -ruN a/rtl/p0f_merge.sv b/rtl/p0f_merge.sv
    input  logic                           scan_en,
  
    input  logic [NUM_TILES-1:0]           list_valid,
-@@ -174,13 +175,17 @@
-   // ---------------------------------------------------------------------------
-   // Level 3: the two halves
-   // ---------------------------------------------------------------------------
--  // The distance is dropped, which leaves the trigger entry: valid, i, j and
-+  // An entry further from the reference mass than the window is cleared. The
-+  // distance is then dropped, which leaves the trigger entry: valid, i, j and
-   // the mass.
+@@ -179,7 +180,10 @@
    logic                       level3_clk;
    logic [COMPARES-1:0]        order3;
    logic [COMPARES-1:0]        order3_q;
 +  logic [JOIN_BITS-1:0]       kept2 [2];
    /* verilator lint_off UNUSEDSIGNAL */
-   logic [JOIN_BITS-1:0]       join3;
 +  logic [JOIN_BITS-1:0]       joined3;
 +  logic [COMPARES-1:0]        kept_order3;
+   logic [JOIN_BITS-1:0]       join3;
    /* verilator lint_on UNUSEDSIGNAL */
    logic [TRIG_ENTRY_BITS-1:0] level3_q [LIST_ENTRIES];
- 
-@@ -196,16 +201,50 @@
+@@ -196,13 +200,42 @@
      .list_b     (level2_q[1]),
      .order      (order3),
      .order_used (order3_q),
@@ -40,25 +32,24 @@ diff -ruN a/rtl/p0f_merge.sv b/rtl/p0f_merge.sv
      order3_q <= order3;
    end
  
-+  // Each level-2 entry is tested against the window in the selection cycle,
-+  // beside the selection rather than behind it, and the result takes the
-+  // place of its distance. A second join selects these entries with the
-+  // same order, so that the test adds only the final mask to the path.
++  // An entry further from the reference mass than the window is cleared
++  // before the selection, in parallel with the decoding of the order, and
++  // a second join selects the cleared entries in that order. Clearing after
++  // the selection added the compare to the end of the path.
 +  for (genvar half = 0; half < 2; half++) begin : g_window
 +    for (genvar entry = 0; entry < LIST_ENTRIES; entry++) begin : g_entry
-+      logic [MASS_BITS-1:0] distance;
-+      logic                 near;
++      logic [WIDTH-1:0] candidate;
++      logic             near;
 +
-+      assign distance = level2_q[half][WIDTH*entry +: MASS_BITS];
++      assign candidate = level2_q[half][WIDTH*entry +: WIDTH];
 +
 +      p0f_merge_near u_near (
-+        .distance (distance),
++        .distance (candidate[MASS_BITS-1:0]),
 +        .window   (mass_window),
-+        .near   (near)
++        .near     (near)
 +      );
 +
-+      assign kept2[half][WIDTH*entry +: WIDTH] = {level2_q[half][WIDTH*entry+MASS_BITS +: WIDTH-MASS_BITS],
-+                                                  {(MASS_BITS-1){1'b0}}, near};
++      assign kept2[half][WIDTH*entry +: WIDTH] = near ? candidate : '0;
 +    end
 +  end
 +
@@ -72,19 +63,11 @@ diff -ruN a/rtl/p0f_merge.sv b/rtl/p0f_merge.sv
 +
    for (genvar entry = 0; entry < LIST_ENTRIES; entry++) begin : g_level3
      always_ff @(posedge level3_clk) begin
--      level3_q[entry] <= join3[WIDTH*entry+MASS_BITS +: TRIG_ENTRY_BITS];
-+      if (join3[WIDTH*entry]) begin
-+        level3_q[entry] <= join3[WIDTH*entry+MASS_BITS +: TRIG_ENTRY_BITS];
-+      end else begin
-+        level3_q[entry] <= '0;
-+      end
-     end
-   end
- 
+       level3_q[entry] <= join3[WIDTH*entry+MASS_BITS +: TRIG_ENTRY_BITS];
 diff -ruN a/rtl/p0f_merge_near.sv b/rtl/p0f_merge_near.sv
 --- a/rtl/p0f_merge_near.sv
 +++ b/rtl/p0f_merge_near.sv
-@@ -0,0 +1,54 @@
+@@ -0,0 +1,51 @@
 +// ============================================================================
 +// p0f_merge_near.sv: distance within the mass window
 +// ============================================================================
@@ -97,12 +80,12 @@ diff -ruN a/rtl/p0f_merge_near.sv b/rtl/p0f_merge_near.sv
 +  output logic                 near
 +);
 +
-+  localparam int SLICE  = 4;
-+  localparam int SLICES = MASS_BITS / SLICE;
++  localparam int SLICES = MASS_BITS / 4;
 +
-+  // The comparison is written as a two-level tree, because the synthesis
-+  // script maps a plain compare to a ripple chain of 16 carry stages, which
-+  // is too slow for the selection cycle.
++  // The comparison is written as two levels of sums of products, because
++  // the synthesis script keeps the structure that it is given, and a plain
++  // compare becomes a chain of 16 carry stages, too slow for the selection
++  // cycle that it shares with the merge.
 +  logic [MASS_BITS-1:0] above;
 +  logic [MASS_BITS-1:0] equal;
 +  logic [SLICES-1:0]    slice_above;
@@ -112,29 +95,26 @@ diff -ruN a/rtl/p0f_merge_near.sv b/rtl/p0f_merge_near.sv
 +  assign above = distance & ~window;
 +  assign equal = ~(distance ^ window);
 +
-+  // Within each slice of four bits, the highest unequal bit decides
-+  always_comb begin
-+    for (int slice = 0; slice < SLICES; slice++) begin
-+      slice_above[slice] = 1'b0;
-+      slice_equal[slice] = 1'b1;
-+      for (int bit_index = SLICE - 1; bit_index >= 0; bit_index--) begin
-+        slice_above[slice] = slice_above[slice]
-+                           | (slice_equal[slice] & above[SLICE*slice+bit_index]);
-+        slice_equal[slice] = slice_equal[slice] & equal[SLICE*slice+bit_index];
-+      end
-+    end
++  // Within a slice of four bits, the highest unequal bit decides
++  for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice
++    logic [3:0] a;
++    logic [3:0] e;
++
++    assign a = above[4*slice +: 4];
++    assign e = equal[4*slice +: 4];
++
++    assign slice_above[slice] = a[3]
++                              | (e[3] & a[2])
++                              | (e[3] & e[2] & a[1])
++                              | (e[3] & e[2] & e[1] & a[0]);
++    assign slice_equal[slice] = &e;
 +  end
 +
 +  // Across the slices, the highest unequal slice decides
-+  always_comb begin
-+    logic higher_equal;
-+    distance_above = 1'b0;
-+    higher_equal   = 1'b1;
-+    for (int slice = SLICES - 1; slice >= 0; slice--) begin
-+      distance_above = distance_above | (higher_equal & slice_above[slice]);
-+      higher_equal   = higher_equal & slice_equal[slice];
-+    end
-+  end
++  assign distance_above = slice_above[3]
++                        | (slice_equal[3] & slice_above[2])
++                        | (slice_equal[3] & slice_equal[2] & slice_above[1])
++                        | (slice_equal[3] & slice_equal[2] & slice_equal[1] & slice_above[0]);
 +
 +  assign near = !distance_above;
 +
