@@ -20,7 +20,7 @@ diff -ruN -x __pycache__ a/model/make_cases.py b/model/make_cases.py
  
  
  # -----------------------------------------------------------------------------
-@@ -986,6 +985,179 @@
+@@ -986,6 +985,253 @@
  
  
  # -----------------------------------------------------------------------------
@@ -196,11 +196,85 @@ diff -ruN -x __pycache__ a/model/make_cases.py b/model/make_cases.py
 +    return mass_window_segment(name, config, traffic)
 +
 +
++def merge_half(first, second):
++    """Half of the merge that a pair reaches, 0 through tiles 0, 1, 4 and 5."""
++    tile = model.pair_number(first, second) % model.NUM_TILES
++    return tile % 4 // 2
++
++
++def half_list(records, reference, half):
++    lists = [model.tile_list(records, reference, tile) for tile in range(model.NUM_TILES)]
++    columns = [model.merge_lists(lists[column], lists[column + 4]) for column in range(4)]
++    return model.merge_lists(columns[2 * half], columns[2 * half + 1])
++
++
++def partner_energy(bright, strip_x, strip_y, mass):
++    """Smallest energy at (strip_x, strip_y) whose pair with `bright` has exactly this mass."""
++    x, y = grid_angle(strip_x), grid_angle(strip_y)
++    low, high = 1, 0xFFFF
++    while low < high:
++        middle = (low + high) // 2
++        if model.pair_mass(bright, model.Record(x, y, middle)) >= mass:
++            high = middle
++        else:
++            low = middle + 1
++    return low if model.pair_mass(bright, model.Record(x, y, low)) == mass else None
++
++
++def heavy_half_event(rng, reference, half, gaps):
++    """Four pairs of one half of the merge, at these gaps, fill the trigger word's list."""
++    wanted = sorted(abs(gap) for gap in gaps)
++    for _ in range(200):
++        centre = rng.randrange(PHOTONS)
++        partners = rng.sample([slot for slot in range(PHOTONS) if slot != centre
++                               and merge_half(min(slot, centre), max(slot, centre)) == half], 4)
++        count = rng.randint(max(partners + [centre]) + 1, PHOTONS)
++        flip = [rng.choice([0, 254]) for _ in range(2)]
++
++        def place(strip_x, strip_y):
++            return abs(flip[0] - strip_x), abs(flip[1] - strip_y)
++
++        # A bright photon in a corner with dim ones beside it, and its partners close
++        # together across the plane, so that every other pair is light
++        corner_x, corner_y = 2 * rng.randrange(20), 2 * rng.randrange(20)
++        slots = [place(corner_x + 2 * rng.randrange(8), corner_y + 2 * rng.randrange(8))
++                 + (rng.randint(0, 4000),) for _ in range(count)]
++        slots[centre] = place(corner_x, corner_y) + (rng.randint(60000, 0xFFFF),)
++        bright = model.Record(grid_angle(slots[centre][0]), grid_angle(slots[centre][1]),
++                              slots[centre][2])
++        for slot, gap in zip(partners, gaps):
++            x, y = place(corner_x + 2 * rng.randrange(75, 100), corner_y + 2 * rng.randrange(75, 100))
++            slots[slot] = (x, y, partner_energy(bright, x, y, reference + gap))
++        if any(energy is None for _, _, energy in slots):
++            continue
++
++        records = [model.Record(grid_angle(x), grid_angle(y), energy) for x, y, energy in slots]
++        listed = model.best_four(records, reference)
++        heavy = {(min(slot, centre), max(slot, centre)) for slot in partners}
++        if ([entry[0] for entry in listed] == wanted and {entry[1:3] for entry in listed} == heavy
++                and half_list(records, reference, half) == listed):
++            return Event(x=list(EVEN_PEAKS), y=list(EVEN_PEAKS),
++                         clusters=[photon_cluster(rng, x, y, energy) for x, y, energy in slots])
++    raise RuntimeError(f"no heavy pairs in half {half} at {reference} + {gaps}")
++
++
++def mass_window_heavy(seed=159):
++    """Masses between 0x4000 and 0x7FFF, with the list of each half in turn reaching the word."""
++    rng = random.Random(seed)
++    reference, width = 24000, 1000
++    config = replace(WINDOW_CONFIG, mass_ref=reference, mass_window=width)
++    gap_sets = [[0, 250, -500, width], [-100, 300, 600, -width], [5, -5, width, -width],
++                [10, -20, 400, width + 1], [-(width + 1), width + 1, width + 2, -(width + 3)]]
++    events = [heavy_half_event(rng, reference, half, gaps) for gaps in gap_sets for half in (0, 1)]
++    rng.shuffle(events)
++    return mass_window_segment("mass_window_heavy", config, events)
++
++
 +# -----------------------------------------------------------------------------
  # Writing
  # -----------------------------------------------------------------------------
  
-@@ -1029,7 +1201,8 @@
+@@ -1029,7 +1275,8 @@
              segment.config.threshold_register(), segment.config.window_register(),
              segment.config.mass_ref, delta("framing_x"), delta("framing_y"),
              delta("mismatch"), delta("overflow"), delta("nopeak"), block.sticky,
@@ -210,7 +284,7 @@ diff -ruN -x __pycache__ a/model/make_cases.py b/model/make_cases.py
  
      directory = CASES / segment.name
      directory.mkdir(parents=True)
-@@ -1038,7 +1211,7 @@
+@@ -1038,7 +1285,7 @@
      write_hex(directory / "strip_x.hex", [last << 8 | patterns[data] for data, last in x_beats], 3)
      write_hex(directory / "strip_y.hex", [last << 8 | patterns[data] for data, last in y_beats], 3)
      write_hex(directory / "clus.hex", words, 16)
@@ -219,7 +293,7 @@ diff -ruN -x __pycache__ a/model/make_cases.py b/model/make_cases.py
          write_hex(directory / "sram.hex", segment.memories.words(), 8)
      write_hex(directory / "trig.hex", triggers, 32)
      return summary(segment, block.results[-len(triggers):], meta)
-@@ -1076,6 +1249,22 @@
+@@ -1076,6 +1323,22 @@
          [boundary_segment()],
          [one_tile_segment(), products_segment(), roots_segment()],
      ]
@@ -232,7 +306,7 @@ diff -ruN -x __pycache__ a/model/make_cases.py b/model/make_cases.py
 +        raise RuntimeError("mass_window_post: the window before rst_n cuts nothing")
 +    sequences += [
 +        [mass_window_reset()],
-+        [mass_window_zero(), mass_window_cut()]
++        [mass_window_zero(), mass_window_cut(), mass_window_heavy()]
 +        + [mass_window_edge(width, 160 + index) for index, width in enumerate(MASS_WINDOW_EDGES)]
 +        + [mass_window_open()],
 +        [mass_window_traffic("mass_window_traffic", 158, 24)],

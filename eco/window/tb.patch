@@ -183,7 +183,7 @@ diff -ruN a/tb/p0f_tb.sv b/tb/p0f_tb.sv
      write_expect(STATUS, 32'h3E, SLVERR, "STATUS write during rst_n");
      write_expect(sram_address(20), ~shadow[20], SLVERR, "SRAM write during rst_n");
      rst_n = 1'b1;
-@@ -1578,6 +1608,390 @@
+@@ -1578,6 +1608,391 @@
      read_expect(sram_address(20), shadow[20], OKAY, "SRAM word kept through rst_n");
    endtask
  
@@ -207,9 +207,10 @@ diff -ruN a/tb/p0f_tb.sv b/tb/p0f_tb.sv
 +  // Every segment has its own window, written while drained between events
 +  task automatic test_window_cuts();
 +    power_on();
-+    run_segments('{"mass_window_zero", "mass_window_cut", "mass_window_edge_0000",
-+                   "mass_window_edge_5555", "mass_window_edge_aaaa", "mass_window_edge_7fff",
-+                   "mass_window_edge_8000", "mass_window_edge_fffe", "mass_window_open"}, 10);
++    run_segments('{"mass_window_zero", "mass_window_cut", "mass_window_heavy",
++                   "mass_window_edge_0000", "mass_window_edge_5555", "mass_window_edge_aaaa",
++                   "mass_window_edge_7fff", "mass_window_edge_8000", "mass_window_edge_fffe",
++                   "mass_window_open"}, 10);
 +  endtask
 +
 +  // Register values as the bench holds them, for the accesses below
@@ -574,7 +575,7 @@ diff -ruN a/tb/p0f_tb.sv b/tb/p0f_tb.sv
    // ==========================================================================
    // Sequence
    // ==========================================================================
-@@ -1589,6 +2003,9 @@
+@@ -1589,6 +2004,9 @@
      if (!$value$plusargs("seed=%d", seed)) begin
        seed = 1;
      end
@@ -584,7 +585,7 @@ diff -ruN a/tb/p0f_tb.sv b/tb/p0f_tb.sv
      void'($urandom(seed));
  
      for (int word = 0; word < 1024; word++) begin
-@@ -1619,6 +2036,11 @@
+@@ -1619,6 +2037,11 @@
        "resets_min":    test_resets_min();
        "run_stop":      test_run_stop();
        "axi":           test_axi();
@@ -606,7 +607,7 @@ diff -ruN a/tb/p0f_tb.sv b/tb/p0f_tb.sv
  ======  ==================================================================
  
  4 Cases
-@@ -69,39 +70,53 @@
+@@ -69,39 +70,55 @@
  
  The cases and the bench runs that use them are listed in the following table.
  
@@ -681,6 +682,8 @@ diff -ruN a/tb/p0f_tb.sv b/tb/p0f_tb.sv
 +                                       and one unit off
 +mass_window_cut       window_cuts      window between the distances of an
 +                                       event, none to four entries cut
++mass_window_heavy     window_cuts      masses near 24,000, with the four entries
++                                       from one half of the merge
 +mass_window_edge_*    window_cuts      distances at the window and one above,
 +                                       for six windows from 0x0000 to 0xFFFE
 +mass_window_open      window_cuts      window written back to 0xFFFF
@@ -693,7 +696,7 @@ diff -ruN a/tb/p0f_tb.sv b/tb/p0f_tb.sv
  
  The ``boundaries`` case uses half-width 0 in both planes, so each cluster
  word probes one strip of one plane against a known peak in the other. Its
-@@ -111,6 +126,15 @@
+@@ -111,6 +128,23 @@
  pedestal 0) and place a peak at every even strip, so the cluster's strips
  and raw energy give the photon record directly.
  
@@ -705,6 +708,14 @@ diff -ruN a/tb/p0f_tb.sv b/tb/p0f_tb.sv
 +equal to the window and one above it, and each bit of the window decides an
 +entry. The testbench writes MASS_WINDOW only when a case changes it, so the
 +other cases run at its reset value.
++
++In the ``heavy`` case a bright photon in one corner of the plane pairs with
++four photons close together across it, and the other photons are dim and
++beside the bright one. The four pairs all reach one half of the merge, so that
++half's list alone fills the trigger word, and their masses have bit 14 set.
++Each half leads five events. The fourth entry lies at the window in three of
++them and one above it in the fourth, and all four entries lie outside it in
++the fifth.
 +
  5 Bad inputs
  ============
