@@ -58,6 +58,46 @@ as minimum and maximum clock tree paths. Each corner has a session of its own,
 because with several corners loaded every model takes the slow
 clock-to-output.
 
+2.1 Mass window ECO
+-------------------
+
+The mass window ECO (the Irenax-P0F specification, section 8.1) is built on
+the released top's routed database, 6_1_eco, and is not a rebuild. ``make
+window-handoff`` builds it and writes its views to build/eco/window/handoff/
+under the top's names (p0f_top.gds, .lef, _ss.lib, _tt.lib, _ff.lib, .v,
+_ss.spef, _tt.spef, _ff.spef, .func.sdc and .shift.sdc), made as in the
+table above from the ECO's final database, 7_window. It needs the released
+top first (``make``), and ``make signoff`` builds both. Its steps are given
+in the following table.
+
+=========================  ===================================================
+Make target                Step
+=========================  ===================================================
+window-sources             The patches in eco/window/ applied to a copy of
+                           rtl/, tb/, model/ and tests/cases/ in
+                           build/eco/window/src/.
+window-synth               The patched RTL synthesized with the top's
+                           settings.
+window-cones               The registers whose next state the patch changes,
+                           found by simulation and proved by z3, and their
+                           fan-in cones (scripts/window_cones.py).
+window-place               The cones built in the released database, the
+                           dead gates swept, the new registers hung on
+                           ``clk`` leaves and on free places of chains 64
+                           to 74, placed in free sites with every released
+                           cell locked, and repaired.
+window-route               The changed nets routed, then hold and any setup
+                           miss repaired on the extracted layout, fill and
+                           GDS.
+window-handoff             Parasitics, the abstract, the timing models and
+                           the views gathered.
+=========================  ===================================================
+
+Ports, pins, outline, the place of every released cell and the clock tree
+are those of release 1.1, as sign-off's frozen check holds them, so the
+abstract and the chip's floorplan need no change. The netlist, the
+parasitics, the timing models and the GDS are the ECO's own.
+
 3 Clocks and resets
 ===================
 

@@ -58,8 +58,13 @@ window-cones: window-synth
 window-place: window-cones
 	@$(WINDOW_MAKE) window-place
 
+# The frozen table that sign-off reads is a committed copy of the one that
+# the placement stage writes, and the two must agree.
 window-route: window-place
-	@$(WINDOW_MAKE) window-route
+	@$(WINDOW_MAKE) window-route window-fix
+	@cmp -s $(WINDOW)/p0f_top-window.frozen.toml signoff/p0f_top-window.frozen.toml \
+	  || { echo "FAIL: window: signoff/p0f_top-window.frozen.toml differs from the one that"; \
+	       echo "      the ECO wrote, $(WINDOW)/p0f_top-window.frozen.toml"; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Hand-off

@@ -4,6 +4,7 @@
 
 source $::env(FLOW_DIR)/common.tcl
 source $::env(LEVEL_TCL)
+source $::env(FLOW_DIR)/window_common.tcl
 package require json
 
 read_db $::env(WINDOW_START)
@@ -16,52 +17,28 @@ set file [open $::env(WINDOW_CONES)]
 set cones [json::json2dict [read $file]]
 close $file
 
+# The released top's parasitics come before the SDC and again after it, as
+# sign-off reads them (see eco.tcl).
+read_spef -corner ss $::env(WINDOW_START_SPEF)
+read_spef -corner ff $::env(WINDOW_START_SPEF)
 read_top_constraints
+read_spef -corner ss $::env(WINDOW_START_SPEF)
+read_spef -corner ff $::env(WINDOW_START_SPEF)
 set_layers
 set_max_fanout $::env(CLONE_FANOUT) [current_design]
 
-# Odb escapes the brackets of an escaped Verilog name.
-proc database_name {name} {
-  return [string map {[ \\[ ] \\]} $name]
-}
 
-proc instance {name} {
-  set inst [[ord::get_db_block] findInst [database_name $name]]
-  if {$inst eq "NULL"} {
-    error "no instance $name in the released top"
-  }
-  return $inst
-}
 
-proc instance_of_chain {name} {
-  set inst [[ord::get_db_block] findInst $name]
-  if {$inst eq "NULL"} {
-    error "no instance $name of the chain list"
-  }
-  return $inst
-}
 
-proc pin_point {iterm} {
-  set box [[$iterm getInst] getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc load_count {net} {
-  set count [llength [$net getBTerms]]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      incr count
-    }
-  }
-  return $count
-}
 
 # ----------------------------------------------------------------------------
 # Start state
 # ----------------------------------------------------------------------------
 set start_status [dict create]
+set start_masters [dict create]
 foreach inst [$block getInsts] {
   dict set start_status [$inst getName] [$inst getPlacementStatus]
+  dict set start_masters [$inst getName] [[$inst getMaster] getName]
 }
 set registers_before 0
 foreach inst [$block getInsts] {
@@ -70,29 +47,12 @@ foreach inst [$block getInsts] {
   }
 }
 
-# A net counts as changed when its pins, or their cells' places, differ at
-# the end (as in eco.tcl).
-proc net_signature {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation][$inst getOrient]"
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
-
-set signatures [dict create]
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set signatures [$net getName] [net_signature $net]
-  }
-}
+# Released nets that lose pins: the old D nets of the changed registers and
+# the nets of the gates swept after them. Nets that reach a new cell are
+# found from the new cells in the route stage.
+set lost [dict create]
 
 remove_fillers
-global_route -start_incremental
 
 # ----------------------------------------------------------------------------
 # New cells and nets
@@ -172,6 +132,7 @@ foreach sink [dict get $cones sinks] {
   set members [list $iterm]
   if {$old ne "NULL"} {
     lappend old_nets $old
+    dict set lost [$old getName] 1
     foreach other [$old getITerms] {
       set other_inst [$other getInst]
       if {$other ne $iterm && [$other getMTerm] eq [$iterm getMTerm]
@@ -226,6 +187,11 @@ while {[llength $candidates]} {
     foreach input [$inst getITerms] {
       if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
         lappend inputs [[$input getNet] getName]
+      }
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+        dict set lost [[$iterm getNet] getName] 1
       }
     }
     lappend removed [list [$inst getName] [$master getName]]
@@ -322,10 +288,7 @@ foreach cell [concat [dict get $cones cells] [dict get $cones registers]] {
 # Places
 # ----------------------------------------------------------------------------
 # Each new cell starts at the centre of the pins that it connects to, found
-# over a few rounds, since new cells connect to each other. A new register
-# counts only its loads: the window reaches the merge's compares in the
-# cycle that they use it, and its write data has the whole cycle from the
-# register file.
+# over a few rounds, since new cells connect to each other.
 set position [dict create]
 foreach inst $new_insts {
   dict set position [$inst getName] {}
@@ -341,9 +304,7 @@ for {set round 0} {$round < 20} {incr round} {
           || [[$iterm getMTerm] getName] in {SE SI}} {
         continue
       }
-      if {$inst in $new_registers && [[$iterm getMTerm] getName] eq "D"} {
-        continue
-      }
+
       foreach other [$net getITerms] {
         set other_inst [$other getInst]
         if {$other_inst eq $inst} {
@@ -459,7 +420,7 @@ foreach register $new_registers {
   if {$position_in_chain == [llength $flops] - 1} {
     error "[$after getName] ends its chain; the ECO does not move a scan output"
   }
-  set next [instance_of_chain [lindex $flops [expr {$position_in_chain + 1}]]]
+  set next [find_instance [lindex $flops [expr {$position_in_chain + 1}]]]
   set scan_in [$next findITerm SI]
   set feed [$scan_in getNet]
   $scan_in disconnect
@@ -473,95 +434,18 @@ foreach register $new_registers {
 }
 
 # ----------------------------------------------------------------------------
-# Legalisation
+# Legalisation and repair
 # ----------------------------------------------------------------------------
-# Every released cell is locked, so that only the new cells find sites.
-proc legalize_new_cells {} {
-  global block start_status
-  foreach inst [$block getInsts] {
-    if {[dict exists $start_status [$inst getName]]} {
-      $inst setPlacementStatus LOCKED
-    }
-  }
-  move_into_band
-  set_channel_blockages hard
-  detailed_placement -max_displacement {200 40}
-  set_channel_blockages soft
-  foreach inst [$block getInsts] {
-    if {[dict exists $start_status [$inst getName]]} {
-      $inst setPlacementStatus [dict get $start_status [$inst getName]]
-    }
-  }
-  check_placement -verbose
-  global_connect
-}
-
 legalize_new_cells
-global_route -end_incremental
-estimate_parasitics -global_routing
-proc timing_lines {title} {
-  set text "$title\n"
-  append text [format "%-40s %10.1f ps\n" "setup worst slack, ss" [expr {[sta::worst_slack_scene ss max] * 1e12}]]
-  append text [format "%-40s %10.1f ps\n" "setup TNS, ss" [expr {[sta::total_negative_slack_scene_cmd ss max] * 1e12}]]
-  append text [format "%-40s %10.1f ps\n" "hold worst slack, ff" [expr {[sta::worst_slack_scene ff min] * 1e12}]]
-  append text [format "%-40s %10.1f ps\n" "hold TNS, ff" [expr {[sta::total_negative_slack_scene_cmd ff min] * 1e12}]]
-  return $text
-}
-
+window_parasitics
 set text "Mass window cones in the released top, placed and repaired\n\n"
-append text [timing_lines "Placed, global route, flow constraints"]
+append text [timing_lines "Placed, released parasitics and placement estimates"]
 
-# ----------------------------------------------------------------------------
-# Repair
-# ----------------------------------------------------------------------------
-# Released cells keep their sizes, and released nets that no new cell
-# touches keep their buffers, so that only the patch is repaired. Global
-# route estimates read released paths up to 40 ps off their extracted
-# figures, which are the route stage's to judge.
-proc hold_released {state} {
-  global block start_status
-  foreach inst [$block getInsts] {
-    if {[dict exists $start_status [$inst getName]]} {
-      $inst setPlacementStatus [expr {$state ? "LOCKED" : [dict get $start_status [$inst getName]]}]
-    }
-  }
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set touches_new 0
-    foreach iterm [$net getITerms] {
-      if {![dict exists $start_status [[$iterm getInst] getName]]
-          && [[$iterm getMTerm] getName] ni {SE SI CLK}} {
-        set touches_new 1
-        break
-      }
-    }
-    $net setDoNotTouch [expr {$state && !$touches_new}]
-  }
-}
-
-set start_masters [dict create]
-foreach inst [$block getInsts] {
-  dict set start_masters [$inst getName] [[$inst getMaster] getName]
-}
-
-# The repairs size released cells too, in place, where a larger cell would
-# overlap its locked neighbours. Those take their masters back.
-proc restore_released_masters {} {
-  global block start_masters
-  set count 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $start_masters $name] && [[$inst getMaster] getName] ne [dict get $start_masters $name]} {
-      $inst swapMaster [[ord::get_db] findMaster [dict get $start_masters $name]]
-      incr count
-    }
-  }
-  return $count
-}
-
-global_route -start_incremental
+# The repair runs on placement estimates for the new nets: with an
+# incremental global route open, it legalises each buffer at once, and a
+# wire buffer over a tile lies beyond that legaliser's reach. Setup is
+# repaired where it misses, since the released top has less slack than any
+# margin, and hold is repaired on the routed and extracted database.
 hold_released 1
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
 set restored [restore_released_masters]
@@ -570,14 +454,19 @@ set restored [restore_released_masters]
 # the timing repair, so they are brought into the band first.
 legalize_new_cells
 hold_released 1
-estimate_parasitics -global_routing
+window_parasitics
 report_checks -path_delay max -scenes ss -fields {fanout cap slew} -format full_clock_expanded
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_pin_swap -skip_vt_swap -skip_crit_vt_swap
-incr restored [restore_released_masters]
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_pin_swap -skip_vt_swap -skip_crit_vt_swap
-incr restored [restore_released_masters]
+
+# A released cell that the repair sized up is restored, which undoes part of
+# the repair, so the repair runs once more on what is left.
+foreach round {1 2} {
+  repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_vt_swap \
+    -skip_crit_vt_swap -skip_buffer_removal
+  incr restored [restore_released_masters]
+}
 hold_released 0
 puts "$restored released cells took their masters back"
+
 set new_insts {}
 foreach inst [$block getInsts] {
   if {![dict exists $start_status [$inst getName]]} {
@@ -585,9 +474,8 @@ foreach inst [$block getInsts] {
   }
 }
 legalize_new_cells
-global_route -end_incremental
-estimate_parasitics -global_routing
-append text "\n[timing_lines "Repaired, global route, flow constraints"]"
+window_parasitics
+append text "\n[timing_lines "Repaired, released parasitics and placement estimates"]"
 
 # Released cells gone after the sweep and the repair, fill aside
 set masters_removed [dict create]
@@ -607,22 +495,14 @@ dict for {name status} $start_status {
 # ----------------------------------------------------------------------------
 # The route stage reroutes the nets of new cells and the nets that lost
 # pins, which are listed here with the new cells.
-set lost {}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set name [$net getName]
-  if {[dict exists $signatures $name] && [dict get $signatures $name] ne [net_signature $net]} {
-    lappend lost $name
-  }
-}
 set file [open $build_dir/7_1_window_changes.txt w]
 foreach inst $new_insts {
   puts $file "cell [$inst getName]"
 }
-foreach name $lost {
-  puts $file "net $name"
+foreach name [dict keys $lost] {
+  if {[$block findNet $name] ne "NULL"} {
+    puts $file "net $name"
+  }
 }
 close $file
 
@@ -659,7 +539,7 @@ append text [format "%-40s %10d\n" "cone cells from the patched synthesis" [llen
 append text [format "%-40s %10d\n" "registers added" [llength $new_registers]]
 append text [format "%-40s %10d\n" "register pins moved to new cones" $reconnected]
 append text [format "%-40s %10d\n" "dead cells removed" [llength $removed]]
-append text [format "%-40s %10d\n" "released nets that lost or gained pins" [llength $lost]]
+append text [format "%-40s %10d\n" "released nets that lost pins" [dict size $lost]]
 append text [format "%-40s %10d\n" "cells added, repair included" [llength $new_insts]]
 append text "\nNew registers on the scan chains\n[join $chain_lines \n]\n"
 append text "\nRemoved cells\n"

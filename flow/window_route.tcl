@@ -1,9 +1,10 @@
 # ============================================================================
-# window_route.tcl: mass window ECO routed, filled and written
+# window_route.tcl: mass window ECO nets routed
 # ============================================================================
 
 source $::env(FLOW_DIR)/common.tcl
 source $::env(LEVEL_TCL)
+source $::env(FLOW_DIR)/window_common.tcl
 
 read_stage 7_1_window_place
 set ::clock_tree_built 1
@@ -13,24 +14,15 @@ set block [ord::get_db_block]
 # Nets to route
 # ----------------------------------------------------------------------------
 # Every net of a new cell, and every released net that lost or gained a pin
+set changes [read_window_changes $build_dir/7_1_window_changes.txt]
 set new_cells [dict create]
 set touched [dict create]
-set file [open $build_dir/7_1_window_changes.txt]
-foreach line [split [string trimright [read $file] "\n"] "\n"] {
-  lassign $line kind name
-  switch $kind {
-    cell {
-      dict set new_cells $name 1
-    }
-    net {
-      dict set touched $name 1
-    }
-    default {
-      error "7_1_window_changes.txt: cannot read '$line'"
-    }
-  }
+foreach name [dict get $changes cell] {
+  dict set new_cells $name 1
 }
-close $file
+foreach name [dict get $changes net] {
+  dict set touched $name 1
+}
 
 foreach name [dict keys $new_cells] {
   set inst [$block findInst $name]
@@ -45,6 +37,12 @@ foreach name [dict keys $new_cells] {
   }
 }
 
+# The touched nets lose their wires inside an incremental global route,
+# which gives them new guides, and the detailed route that follows in the
+# same session routes only them. A router started in a session of its own
+# took up such a block only partly (see eco.tcl).
+set_layers
+global_route -start_incremental
 set rerouted 0
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
@@ -57,6 +55,8 @@ foreach name [dict keys $touched] {
   incr rerouted
 }
 
+tee -variable global_log {global_route -end_incremental -verbose}
+
 # ----------------------------------------------------------------------------
 # Route
 # ----------------------------------------------------------------------------
@@ -68,16 +68,7 @@ set_thread_count $::env(THREADS)
 set counts [regexp -all -inline -line {Number of violations = \d+} $route_log]
 regexp {\d+} [lindex $counts end] violations
 
-# ----------------------------------------------------------------------------
-# Fill and write
-# ----------------------------------------------------------------------------
-filler_placement $::env(FILL_MASTERS)
-check_placement -verbose
-global_connect
-
-write_stage 7_window
-write_def $build_dir/7_window.def
-write_verilog -remove_cells [concat $::env(FILL_MASTERS) $::env(TAP_CELL_NAME)] $build_dir/7_window.v
+write_stage 7_2_window_route
 
 # ----------------------------------------------------------------------------
 # Report
@@ -93,16 +84,11 @@ read_top_constraints
 read_spef -corner ss $spef
 read_spef -corner ff $spef
 
-set text "Mass window ECO, routed\n\n"
+set text "Mass window ECO, routed, before its last repair\n\n"
 append text [format "%-40s %10d\n" "new cells" [dict size $new_cells]]
 append text [format "%-40s %10d\n" "nets rerouted" $rerouted]
 append text [format "%-40s %10s\n\n" "router violations" $violations]
-append text [format "%-40s %10.1f ps\n" "setup worst slack, ss" [expr {[sta::worst_slack_scene ss max] * 1e12}]]
-append text [format "%-40s %10.1f ps\n" "setup TNS, ss" [expr {[sta::total_negative_slack_scene_cmd ss max] * 1e12}]]
-append text [format "%-40s %10.1f ps\n" "hold worst slack, ff" [expr {[sta::worst_slack_scene ff min] * 1e12}]]
-append text [format "%-40s %10.1f ps\n" "hold TNS, ff" [expr {[sta::total_negative_slack_scene_cmd ff min] * 1e12}]]
-append text "\nClock arrival at port registers, ss\n[port_register_spread "after the ECO"]"
-append text "\n[format_cell_summary [cell_summary]]"
+append text [timing_lines "Routed, extracted parasitics, flow constraints"]
 write_report 7_2_window_route.rpt $text
 report_checks -path_delay max -scenes ss -fields {fanout cap slew}
 report_checks -path_delay min -scenes ff -fields {fanout cap slew}

@@ -9,20 +9,29 @@ cones_files = $(BUILD_DIR)/1_synth.v $(RELEASED)/1_synth.v $(RELEASED)/1_synth_n
               scripts/window_cones.py
 cones_vars  = DESIGN_NAME
 
-window_place_files = $(WINDOW_START) $(WINDOW_CHAINS) $(BUILD_DIR)/cones.json $(COMMON_TCL) \
-                     $(FLOW_DIR)/window_place.tcl $(SDC_FILE) $(BLOCK_LIB_FILES)
+window_place_files = $(WINDOW_START) $(WINDOW_START_SPEF) $(WINDOW_CHAINS) $(BUILD_DIR)/cones.json \
+                     $(COMMON_TCL) \
+                     $(FLOW_DIR)/window_common.tcl $(FLOW_DIR)/window_place.tcl $(SDC_FILE) \
+                     $(BLOCK_LIB_FILES)
 window_place_vars  = $(BACKEND_VARS) CLONE_FANOUT CLOCK_PORT WINDOW_CHAIN_INPUTS SCAN_MAX_LENGTH \
-                     SLEW_MARGIN SETUP_MARGIN ECO_HOLD_MARGIN WINDOW_FROZEN_START \
+                     SLEW_MARGIN WINDOW_FROZEN_START \
                      WINDOW_FROZEN_KEEP WINDOW_FROZEN_FILL WINDOW_FROZEN_REASON
 
 window_route_files = $(BUILD_DIR)/7_1_window_place.odb $(BUILD_DIR)/7_1_window_changes.txt \
-                     $(COMMON_TCL) $(FLOW_DIR)/window_route.tcl $(SDC_FILE) $(BLOCK_LIB_FILES) \
-                     $(KLAYOUT_TECH_FILE) $(ADDITIONAL_GDS)
-window_route_vars  = $(BACKEND_VARS) ECO_ROUTE_THREADS FILL_MASTERS GDS_FILES RCX_RULES
+                     $(COMMON_TCL) $(FLOW_DIR)/window_common.tcl $(FLOW_DIR)/window_route.tcl \
+                     $(SDC_FILE) $(BLOCK_LIB_FILES)
+window_route_vars  = $(BACKEND_VARS) ECO_ROUTE_THREADS RCX_RULES
+
+window_fix_files = $(BUILD_DIR)/7_2_window_route.odb $(BUILD_DIR)/7_1_window_changes.txt \
+                   $(COMMON_TCL) $(FLOW_DIR)/window_common.tcl $(FLOW_DIR)/window_fix.tcl \
+                   $(SDC_FILE) $(BLOCK_LIB_FILES) $(KLAYOUT_TECH_FILE) $(ADDITIONAL_GDS)
+window_fix_vars  = $(BACKEND_VARS) CLONE_FANOUT ECO_HOLD_MARGIN ECO_ROUTE_THREADS FILL_MASTERS \
+                   GDS_FILES RCX_RULES
 
 $(STAMPS)/cones.sha:        $(BUILD_DIR)/1_synth.v
 $(STAMPS)/window_place.sha: $(BUILD_DIR)/cones.json
 $(STAMPS)/window_route.sha: $(BUILD_DIR)/7_1_window_place.odb
+$(STAMPS)/window_fix.sha:   $(BUILD_DIR)/7_2_window_route.odb
 
 # ----------------------------------------------------------------------------
 # Cones
@@ -44,15 +53,19 @@ $(BUILD_DIR)/7_1_window_place.odb $(BUILD_DIR)/7_1_window_changes.txt &: $(STAMP
 	$(call OPENROAD,window_place,7_1_window_place)
 
 # ----------------------------------------------------------------------------
-# Route, fill and GDS
+# Route, last repair, fill and GDS
 # ----------------------------------------------------------------------------
+$(BUILD_DIR)/7_2_window_route.odb: $(STAMPS)/window_route.sha
+	$(call OPENROAD,window_route,7_2_window_route)
+
 WINDOW_FILES = $(foreach suffix,odb def v gds,$(BUILD_DIR)/7_window.$(suffix))
 
-$(WINDOW_FILES) &: $(STAMPS)/window_route.sha
-	$(call OPENROAD,window_route,7_2_window_route)
+$(WINDOW_FILES) &: $(STAMPS)/window_fix.sha
+	$(call OPENROAD,window_fix,7_3_window_fix)
 	$(call STREAM,7_window)
 
-.PHONY: cones window-place window-route
+.PHONY: cones window-place window-route window-fix
 cones:        $(BUILD_DIR)/cones.json
 window-place: $(BUILD_DIR)/7_1_window_place.odb
-window-route: $(WINDOW_FILES)
+window-route: $(BUILD_DIR)/7_2_window_route.odb
+window-fix:   $(WINDOW_FILES)

@@ -107,22 +107,10 @@ class Netlist:
         definition = self.definitions.get(cell_type)
         if definition is None or pin not in definition["ports"]:
             return pin
-        port = definition["ports"][pin]
-        if len(port["bits"]) == 1:
-            return pin
-        offset = port.get("offset", 0)
-        if port.get("upto", 0):
-            return f"{pin}[{offset + len(port['bits']) - 1 - index}]"
-        return f"{pin}[{offset + index}]"
+        return bit_name(pin, definition["ports"][pin], index)
 
     def port_bit(self, name, index):
-        port = self.ports[name]
-        if len(port["bits"]) == 1:
-            return name
-        offset = port.get("offset", 0)
-        if port.get("upto", 0):
-            return f"{name}[{offset + len(port['bits']) - 1 - index}]"
-        return f"{name}[{offset + index}]"
+        return bit_name(name, self.ports[name], index)
 
     # Value of a bit under random patterns, which are the same in both
     # netlists for the same register output, macro output and input port
@@ -229,6 +217,16 @@ class Netlist:
             for index, bit in enumerate(port["bits"]):
                 result.append(("", self.port_bit(name, index), bit))
         return result
+
+
+# Name of one bit of a port of the netlist or of a cell
+def bit_name(name, port, index):
+    if len(port["bits"]) == 1:
+        return name
+    offset = port.get("offset", 0)
+    if port.get("upto", 0):
+        return f"{name}[{offset + len(port['bits']) - 1 - index}]"
+    return f"{name}[{offset + index}]"
 
 
 def smt_term(node, inputs):

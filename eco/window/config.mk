@@ -18,6 +18,7 @@ export VERILOG_FILES          = $(WINDOW_RTL)/p0f_pkg.sv \
 # ----------------------------------------------------------------------------
 # The released top's routed database and its chain list
 export WINDOW_START           = $(PROJECT_ROOT)/build/top/6_1_eco.odb
+export WINDOW_START_SPEF      = $(PROJECT_ROOT)/build/top/6_1_eco.spef
 export WINDOW_CHAINS          = $(PROJECT_ROOT)/build/top/scan_chains_final.txt
 export WINDOW_CONES           = $(PROJECT_ROOT)/build/eco/window/cones.json
 

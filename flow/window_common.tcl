@@ -1,0 +1,125 @@
+# ============================================================================
+# window_common.tcl: procedures of the mass window ECO stages
+# ============================================================================
+
+# Odb escapes the brackets of an escaped Verilog name.
+proc database_name {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+proc instance {name} {
+  return [find_instance [database_name $name]]
+}
+
+# The cells that the placement stage added and the released nets that lost
+# pins there, as a dictionary of two lists
+proc read_window_changes {path} {
+  set changes [dict create cell {} net {}]
+  set file [open $path]
+  foreach line [split [string trimright [read $file] "\n"] "\n"] {
+    if {![regexp {^(cell|net) (\S+)$} $line -> kind name]} {
+      error "[file tail $path]: cannot read '$line'"
+    }
+    dict lappend changes $kind $name
+  }
+  close $file
+  return $changes
+}
+
+proc pin_point {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc load_count {net} {
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# ----------------------------------------------------------------------------
+# Legalisation
+# ----------------------------------------------------------------------------
+# Every released cell is locked, so that only the new cells find sites.
+proc legalize_new_cells {} {
+  global block start_status
+  foreach inst [$block getInsts] {
+    if {[dict exists $start_status [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  legalize_far_into_band
+  foreach inst [$block getInsts] {
+    if {[dict exists $start_status [$inst getName]]} {
+      $inst setPlacementStatus [dict get $start_status [$inst getName]]
+    }
+  }
+  check_placement -verbose
+  global_connect
+}
+
+# Placement estimates for every net, then the released top's extracted
+# parasitics for the nets that it had, which keep their wires
+proc window_parasitics {} {
+  estimate_parasitics -placement
+  read_spef -corner ss $::env(WINDOW_START_SPEF)
+  read_spef -corner ff $::env(WINDOW_START_SPEF)
+}
+
+proc timing_lines {title} {
+  set text "$title\n"
+  append text [format "%-40s %10.1f ps\n" "setup worst slack, ss" [expr {[sta::worst_slack_scene ss max] * 1e12}]]
+  append text [format "%-40s %10.1f ps\n" "setup TNS, ss" [expr {[sta::total_negative_slack_scene_cmd ss max] * 1e12}]]
+  append text [format "%-40s %10.1f ps\n" "hold worst slack, ff" [expr {[sta::worst_slack_scene ff min] * 1e12}]]
+  append text [format "%-40s %10.1f ps\n" "hold TNS, ff" [expr {[sta::total_negative_slack_scene_cmd ff min] * 1e12}]]
+  return $text
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# Released cells are locked, and released nets that no new cell touches are
+# held, so that a repair changes only the patch. The scan and clock pins of
+# new registers do not count, since those nets are the released trees.
+proc hold_released {state} {
+  global block start_status
+  foreach inst [$block getInsts] {
+    if {[dict exists $start_status [$inst getName]]} {
+      $inst setPlacementStatus [expr {$state ? "LOCKED" : [dict get $start_status [$inst getName]]}]
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set touches_new 0
+    foreach iterm [$net getITerms] {
+      if {![dict exists $start_status [[$iterm getInst] getName]]
+          && [[$iterm getMTerm] getName] ni {SE SI CLK}} {
+        set touches_new 1
+        break
+      }
+    }
+    $net setDoNotTouch [expr {$state && !$touches_new}]
+  }
+}
+
+# The repairs size released cells too, in place, where a larger cell would
+# overlap its locked neighbours. Those take their masters back.
+proc restore_released_masters {} {
+  global block start_masters
+  set count 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start_masters $name] && [[$inst getMaster] getName] ne [dict get $start_masters $name]} {
+      puts "restored $name: [[$inst getMaster] getName] to [dict get $start_masters $name]"
+      $inst swapMaster [[ord::get_db] findMaster [dict get $start_masters $name]]
+      incr count
+    }
+  }
+  return $count
+}

@@ -1,0 +1,143 @@
+# ============================================================================
+# window_fix.tcl: last repair of the routed mass window ECO
+# ============================================================================
+
+source $::env(FLOW_DIR)/common.tcl
+source $::env(LEVEL_TCL)
+source $::env(FLOW_DIR)/window_common.tcl
+
+read_stage 7_2_window_route
+set ::clock_tree_built 1
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Released and placed cells
+# ----------------------------------------------------------------------------
+# The released cells are those that the placement stage did not add. Every
+# cell here now keeps its place, so a repair moves only its own buffers.
+set added [dict create]
+foreach name [dict get [read_window_changes $build_dir/7_1_window_changes.txt] cell] {
+  dict set added $name 1
+}
+
+set start_status [dict create]
+set start_masters [dict create]
+set placed_status [dict create]
+set placed_masters [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  dict set placed_status $name [$inst getPlacementStatus]
+  dict set placed_masters $name [[$inst getMaster] getName]
+  if {![dict exists $added $name]} {
+    dict set start_status $name [$inst getPlacementStatus]
+    dict set start_masters $name [[$inst getMaster] getName]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Parasitics and constraints
+# ----------------------------------------------------------------------------
+# Read as sign-off reads them (see eco.tcl)
+set spef $reports_dir/7_3_window_fix_start.spef
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+read_spef -corner ss $spef
+read_spef -corner ff $spef
+read_top_constraints
+read_spef -corner ss $spef
+read_spef -corner ff $spef
+set_layers
+set_max_fanout $::env(CLONE_FANOUT) [current_design]
+
+set text "Mass window ECO, last repair on the routed top\n\n"
+append text [timing_lines "Routed, extracted parasitics, flow constraints"]
+report_checks -path_delay max -scenes ss -fields {fanout cap slew}
+report_checks -path_delay min -scenes ff -fields {fanout cap slew}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# Setup is repaired only where it misses, and hold to the ECO's margin, on
+# the patch alone.
+global_route -start_incremental
+hold_released 1
+if {[sta::worst_slack_scene ss max] < 0} {
+  repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_vt_swap -skip_crit_vt_swap \
+    -skip_buffer_removal
+}
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_pin_swap -skip_vt_swap \
+  -skip_crit_vt_swap -skip_buffer_removal
+set restored [restore_released_masters]
+hold_released 0
+
+set start_status $placed_status
+legalize_new_cells
+global_route -end_incremental
+
+# Nets of the repair's new cells and of the cells that it resized
+set touched [dict create]
+set repair_cells 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $placed_masters $name] && [[$inst getMaster] getName] eq [dict get $placed_masters $name]} {
+    continue
+  }
+  if {![dict exists $placed_masters $name]} {
+    incr repair_cells
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Route
+# ----------------------------------------------------------------------------
+set violations 0
+if {[dict size $touched]} {
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set_thread_count $::env(ECO_ROUTE_THREADS)
+  tee -variable route_log [list detailed_route \
+    -output_drc $reports_dir/7_3_window_drc.rpt \
+    -verbose 1]
+  set_thread_count $::env(THREADS)
+  set counts [regexp -all -inline -line {Number of violations = \d+} $route_log]
+  regexp {\d+} [lindex $counts end] violations
+}
+
+# ----------------------------------------------------------------------------
+# Fill and write
+# ----------------------------------------------------------------------------
+filler_placement $::env(FILL_MASTERS)
+check_placement -verbose
+global_connect
+
+write_stage 7_window
+write_def $build_dir/7_window.def
+write_verilog -remove_cells [concat $::env(FILL_MASTERS) $::env(TAP_CELL_NAME)] $build_dir/7_window.v
+
+# ----------------------------------------------------------------------------
+# Report
+# ----------------------------------------------------------------------------
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+read_spef -corner ss $spef
+read_spef -corner ff $spef
+append text "\n"
+append text [format "%-40s %10d\n" "repair cells added" $repair_cells]
+append text [format "%-40s %10d\n" "released cells restored" $restored]
+append text [format "%-40s %10d\n" "nets rerouted" [dict size $touched]]
+append text [format "%-40s %10s\n\n" "router violations" $violations]
+append text [timing_lines "End, extracted parasitics, flow constraints"]
+append text "\nClock arrival at port registers, ss\n[port_register_spread "after the ECO"]"
+append text "\n[format_cell_summary [cell_summary]]"
+write_report 7_3_window_fix.rpt $text
+report_checks -path_delay max -scenes ss -fields {fanout cap slew}
+report_checks -path_delay min -scenes ff -fields {fanout cap slew}
