@@ -128,3 +128,15 @@ signoff-step-window-flat-%:
 	@$(STEP) record window-flat-$* --verdict '^(FLAT|CLOCKS) ' --pass '^FLAT PASS' -- \
 	  env $(call FLAT_TIMING,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)),$(FLAT)/window-$*) \
 	  FLAT_TOP_NETLIST=$(FINAL_window).v FLAT_TOP_SPEF=$(FINAL_window).spef $(FLAT_STA)
+
+# ----------------------------------------------------------------------------
+# Figure
+# ----------------------------------------------------------------------------
+# doc/figures/window_cells.png: the feeder band of the ECO's database with
+# only the cells that the ECO added
+.PHONY: window-figure
+window-figure:
+	LAYOUT_ODB=$(FINAL_window).odb LAYOUT_CHANGES=$(WINDOW)/7_window_cells.txt \
+	LAYOUT_PNG=doc/figures/window_cells.png LAYOUT_RESOLUTION=0.15 LAYOUT_AREA="0 70 284 146" \
+	FLOW_DIR=flow QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init -no_splash scripts/draw_window.tcl

@@ -83,8 +83,9 @@ proc timing_lines {title} {
 # Repair
 # ----------------------------------------------------------------------------
 # Released cells are locked, and released nets that no new cell touches are
-# held, so that a repair changes only the patch. The scan and clock pins of
-# new registers do not count, since those nets are the released trees.
+# held, so that a repair changes only the patch. The scan enable and clock
+# pins of new registers do not count, since those nets are the released
+# trees; a scan input does, so that its hold can be repaired.
 proc hold_released {state} {
   global block start_status
   foreach inst [$block getInsts] {
@@ -99,7 +100,7 @@ proc hold_released {state} {
     set touches_new 0
     foreach iterm [$net getITerms] {
       if {![dict exists $start_status [[$iterm getInst] getName]]
-          && [[$iterm getMTerm] getName] ni {SE SI CLK}} {
+          && [[$iterm getMTerm] getName] ni {SE CLK}} {
         set touches_new 1
         break
       }

@@ -96,28 +96,60 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 # Route
 # ----------------------------------------------------------------------------
+# The repair's nets lose their wires and are routed in this session, after
+# its incremental global route. Should the router stop on a pin without an
+# access point (DRT-1231, see window_route.tcl), every signal wire is
+# routed again on its guides.
+proc route_block {name} {
+  set_thread_count $::env(ECO_ROUTE_THREADS)
+  set failed [catch {tee -variable ::route_log [list detailed_route \
+    -output_drc $::reports_dir/$name.rpt -verbose 1]} message]
+  set_thread_count $::env(THREADS)
+  if {$failed} {
+    return -code error $message
+  }
+  set counts [regexp -all -inline -line {Number of violations = \d+} $::route_log]
+  regexp {\d+} [lindex $counts end] violations
+  return $violations
+}
+
 set violations 0
+set route_mode "none"
 if {[dict size $touched]} {
   dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  set_thread_count $::env(ECO_ROUTE_THREADS)
-  tee -variable route_log [list detailed_route \
-    -output_drc $reports_dir/7_3_window_drc.rpt \
-    -verbose 1]
-  set_thread_count $::env(THREADS)
-  set counts [regexp -all -inline -line {Number of violations = \d+} $route_log]
-  regexp {\d+} [lindex $counts end] violations
+  set route_mode "changed nets"
+  if {[catch {route_block 7_3_window_drc} violations]} {
+    puts "the router stopped ($violations), so every signal wire is routed again"
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    set route_mode "every net"
+    set violations [route_block 7_3_window_drc]
+  }
 }
 
 # ----------------------------------------------------------------------------
 # Fill and write
 # ----------------------------------------------------------------------------
 filler_placement $::env(FILL_MASTERS)
+set fill_masters [lmap name $::env(FILL_MASTERS) {[ord::get_db] findMaster $name}]
 check_placement -verbose
 global_connect
+
+# Every cell that the ECO added, fill aside, for the layout picture
+set file [open $build_dir/7_window_cells.txt w]
+foreach inst [$block getInsts] {
+  if {![dict exists $start_masters [$inst getName]] && [$inst getMaster] ni $fill_masters} {
+    puts $file "cell [$inst getName]"
+  }
+}
+close $file
 
 write_stage 7_window
 write_def $build_dir/7_window.def
@@ -133,7 +165,8 @@ read_spef -corner ff $spef
 append text "\n"
 append text [format "%-40s %10d\n" "repair cells added" $repair_cells]
 append text [format "%-40s %10d\n" "released cells restored" $restored]
-append text [format "%-40s %10d\n" "nets rerouted" [dict size $touched]]
+append text [format "%-40s %10d\n" "nets of the repair" [dict size $touched]]
+append text [format "%-40s %10s\n" "nets routed" $route_mode]
 append text [format "%-40s %10s\n\n" "router violations" $violations]
 append text [timing_lines "End, extracted parasitics, flow constraints"]
 append text "\nClock arrival at port registers, ss\n[port_register_spread "after the ECO"]"

@@ -52,7 +52,10 @@ foreach inst [$block getInsts] {
 # found from the new cells in the route stage.
 set lost [dict create]
 
+# The global route follows every change of this stage incrementally, so
+# that the database carries guides for the new and changed nets.
 remove_fillers
+global_route -start_incremental
 
 # ----------------------------------------------------------------------------
 # New cells and nets
@@ -441,17 +444,18 @@ window_parasitics
 set text "Mass window cones in the released top, placed and repaired\n\n"
 append text [timing_lines "Placed, released parasitics and placement estimates"]
 
-# The repair runs on placement estimates for the new nets: with an
-# incremental global route open, it legalises each buffer at once, and a
-# wire buffer over a tile lies beyond that legaliser's reach. Setup is
+# The repair runs on placement estimates for the new nets. Setup is
 # repaired where it misses, since the released top has less slack than any
-# margin, and hold is repaired on the routed and extracted database.
+# margin. Hold is repaired to the ECO's margin here and checked again on the
+# routed and extracted database.
 hold_released 1
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
 set restored [restore_released_masters]
 
-# Wire buffers can land over a tile, beyond the legaliser's reach inside
-# the timing repair, so they are brought into the band first.
+# With the incremental global route open, the timing repair legalises each
+# of its buffers at once, and a wire buffer of the design repair that lies
+# over a tile is beyond that legaliser's reach, so it is brought into the
+# band first.
 legalize_new_cells
 hold_released 1
 window_parasitics
@@ -464,6 +468,9 @@ foreach round {1 2} {
     -skip_crit_vt_swap -skip_buffer_removal
   incr restored [restore_released_masters]
 }
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_pin_swap -skip_vt_swap \
+  -skip_crit_vt_swap -skip_buffer_removal
+incr restored [restore_released_masters]
 hold_released 0
 puts "$restored released cells took their masters back"
 
@@ -474,6 +481,7 @@ foreach inst [$block getInsts] {
   }
 }
 legalize_new_cells
+tee -variable global_log {global_route -end_incremental -verbose}
 window_parasitics
 append text "\n[timing_lines "Repaired, released parasitics and placement estimates"]"
 
@@ -510,10 +518,10 @@ write_chain_list $build_dir/scan_chains_window.txt $chains
 write_db $build_dir/7_1_window_place.odb
 
 # Sign-off's frozen table: the released database is the start, and the
-# exceptions are the new registers, which join the clock tree, the removed
-# gates and the fill, which is drawn again around the new cells. The
-# sign-off configuration includes a committed copy, which make compares
-# with this one.
+# exceptions are the new registers, which join the clock tree, and the
+# removed gates. Its placement check leaves the fill out. The sign-off
+# configuration includes a committed copy, which make compares with this
+# one.
 set file [open $build_dir/p0f_top-window.frozen.toml w]
 puts $file "# p0f_top-window.frozen.toml: written by flow/window_place.tcl, do not edit"
 puts $file ""
@@ -522,7 +530,6 @@ puts $file "start  = \"$::env(WINDOW_FROZEN_START)\""
 puts $file "keep   = \[[join [lmap item $::env(WINDOW_FROZEN_KEEP) {format {"%s"} $item}] {, }]\]"
 puts $file "reason = \"$::env(WINDOW_FROZEN_REASON)\""
 puts $file "except = \["
-puts $file "  \"$::env(WINDOW_FROZEN_FILL)\","
 foreach register $new_registers {
   puts $file "  \"[string map {\\ {}} [$register getName]]\","
 }

@@ -37,25 +37,21 @@ foreach name [dict keys $new_cells] {
   }
 }
 
-# The touched nets lose their wires inside an incremental global route,
-# which gives them new guides, and the detailed route that follows in the
-# same session routes only them. A router started in a session of its own
-# took up such a block only partly (see eco.tcl).
+# Only the touched nets need new wires, but in a trial on an earlier
+# placement of this stage a router that kept the other wires stopped seven
+# minutes in on a released flop's scan enable pin without an access point
+# (DRT-1231). Every signal wire is destroyed instead and
+# the block is routed again on its guides, as in the release's ECO
+# (eco.tcl): the released nets keep the guides of the release's global
+# route, and the new and changed nets have those of the placement stage.
 set_layers
-global_route -start_incremental
 set rerouted 0
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    continue
-  }
-  if {[$net getWire] ne "NULL"} {
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
+    incr rerouted
   }
-  incr rerouted
 }
-
-tee -variable global_log {global_route -end_incremental -verbose}
 
 # ----------------------------------------------------------------------------
 # Route
@@ -67,6 +63,20 @@ tee -variable route_log [list detailed_route \
 set_thread_count $::env(THREADS)
 set counts [regexp -all -inline -line {Number of violations = \d+} $route_log]
 regexp {\d+} [lindex $counts end] violations
+
+# Every net of two pins or more must have its wires.
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+    lappend unrouted [$net getName]
+  }
+}
+if {[llength $unrouted]} {
+  error "[llength $unrouted] nets have no wires, among them [lrange $unrouted 0 4]"
+}
 
 write_stage 7_2_window_route
 
@@ -86,7 +96,8 @@ read_spef -corner ff $spef
 
 set text "Mass window ECO, routed, before its last repair\n\n"
 append text [format "%-40s %10d\n" "new cells" [dict size $new_cells]]
-append text [format "%-40s %10d\n" "nets rerouted" $rerouted]
+append text [format "%-40s %10d\n" "nets that need new wires" [dict size $touched]]
+append text [format "%-40s %10d\n" "nets routed again" $rerouted]
 append text [format "%-40s %10s\n\n" "router violations" $violations]
 append text [timing_lines "Routed, extracted parasitics, flow constraints"]
 write_report 7_2_window_route.rpt $text

@@ -14,7 +14,7 @@ window_place_files = $(WINDOW_START) $(WINDOW_START_SPEF) $(WINDOW_CHAINS) $(BUI
                      $(FLOW_DIR)/window_common.tcl $(FLOW_DIR)/window_place.tcl $(SDC_FILE) \
                      $(BLOCK_LIB_FILES)
 window_place_vars  = $(BACKEND_VARS) CLONE_FANOUT CLOCK_PORT WINDOW_CHAIN_INPUTS SCAN_MAX_LENGTH \
-                     SLEW_MARGIN WINDOW_FROZEN_START \
+                     SLEW_MARGIN ECO_HOLD_MARGIN WINDOW_FROZEN_START \
                      WINDOW_FROZEN_KEEP WINDOW_FROZEN_FILL WINDOW_FROZEN_REASON
 
 window_route_files = $(BUILD_DIR)/7_1_window_place.odb $(BUILD_DIR)/7_1_window_changes.txt \

@@ -38,10 +38,10 @@ export VIEW_SOURCE            = $(FINAL_STAGE)
 # ----------------------------------------------------------------------------
 # Frozen table
 # ----------------------------------------------------------------------------
-# What sign-off holds unchanged from the released database
+# What sign-off holds unchanged from the released database. The fill is
+# removed for the new cells and drawn again, and is not a removed cell.
 export WINDOW_FROZEN_START    = build/top/6_1_eco.odb
 export WINDOW_FROZEN_KEEP     = ports pins pin_order outline placement clock_tree
 export WINDOW_FROZEN_FILL     = FILLER_*
-export WINDOW_FROZEN_REASON   = the ECO adds the MASS_WINDOW registers to the clk tree and its chains, \
-                                removes the gates that the patch leaves without loads, and draws \
-                                the fill again around the new cells
+export WINDOW_FROZEN_REASON   = the ECO adds the MASS_WINDOW registers to the clk tree and its chains \
+                                and removes the gates that the patch leaves without loads
