@@ -245,7 +245,10 @@ The block has 76 scan chains of at most 512 flops, each on one clock, with
 chains 64 to 74 through the top's ``clk`` registers (510 to 512 flops) and
 chain 75 through its 124 ``axi_clk`` registers. The chains of each level are
 counted in the Irenax-P0F specification, section 2.4. Every scan flop is an
-SDFH, whose only output is QN, so each chain inverts at every flop.
+SDFH, whose only output is QN, so each chain inverts at every flop. With the
+mass window ECO, chains 64 to 74 take its 16 registers on free places and
+hold 5,630 flops (511 or 512 each), and its chain list is
+build/eco/window/scan_chains_window.txt.
 
 The order of every chain is written by the flow into the level's build folder.
 Each list gives a line ``chain scan_in[k] scan_out[k] N`` for every chain,

@@ -150,7 +150,8 @@ sign-off command: only its SIGNOFF PASS at both levels signs the design off.
 | signoff | sign-off checks at both levels, configured in signoff/ |
 | OpenROAD-flow-scripts ($FLOW_HOME) | synthesis (Yosys with read_slang) |
 | OpenROAD | the project's own floorplan, grid, placement, clock tree, routing and ECO stages |
-| Yosys | the own proof of the top's RTL against its synthesized netlist |
+| Yosys | the own proof of the top's RTL against its synthesized netlist, and the netlists that the window ECO compares |
+| Z3 | the window ECO's proof that a register's next state is unchanged by the patch |
 | Verilator, Icarus Verilog | testbench, scan-shift and four-state simulations |
 | KLayout | GDS streaming and layout pictures |
 | Python 3 | the reference model, its case generator and the own checks' scripts |
