@@ -14,6 +14,7 @@ window_place_files = $(WINDOW_START) $(WINDOW_START_SPEF) $(WINDOW_CHAINS) $(BUI
                      $(FLOW_DIR)/window_common.tcl $(FLOW_DIR)/window_place.tcl $(SDC_FILE) \
                      $(BLOCK_LIB_FILES)
 window_place_vars  = $(BACKEND_VARS) CLONE_FANOUT CLOCK_PORT WINDOW_CHAIN_INPUTS SCAN_MAX_LENGTH \
+                     LAYER_ADJUSTMENTS ROUTE_ITERATIONS \
                      SLEW_MARGIN ECO_HOLD_MARGIN WINDOW_FROZEN_START \
                      WINDOW_FROZEN_KEEP WINDOW_FROZEN_FILL WINDOW_FROZEN_REASON
 
