@@ -44,15 +44,23 @@ proc load_count {net} {
 # ----------------------------------------------------------------------------
 # Legalisation
 # ----------------------------------------------------------------------------
-# Every released cell is locked, so that only the new cells find sites.
+# Every released cell is locked, so that only the new cells find sites. The
+# new cells are padded by a site on each side: packed from the centres of
+# their pins, they filled every free site at the register file and the
+# merge, and the detailed route kept 1,400 violations there.
 proc legalize_new_cells {} {
   global block start_status
+  set padded {}
   foreach inst [$block getInsts] {
     if {[dict exists $start_status [$inst getName]]} {
       $inst setPlacementStatus LOCKED
+    } elseif {[string first "\\" [$inst getName]] < 0} {
+      lappend padded [$inst getName]
     }
   }
+  set_placement_padding -instances [get_cells $padded] -left 1 -right 1
   legalize_far_into_band
+  set_placement_padding -instances [get_cells $padded] -left 0 -right 0
   foreach inst [$block getInsts] {
     if {[dict exists $start_status [$inst getName]]} {
       $inst setPlacementStatus [dict get $start_status [$inst getName]]
