@@ -56,9 +56,12 @@ foreach net [$block getNets] {
 # ----------------------------------------------------------------------------
 # Route
 # ----------------------------------------------------------------------------
+# The router stops after WINDOW_ROUTE_PASSES passes, so that a route that
+# does not converge still ends and shows its violations.
 set_thread_count $::env(ECO_ROUTE_THREADS)
 tee -variable route_log [list detailed_route \
   -output_drc $reports_dir/7_2_window_drc.rpt \
+  -droute_end_iter $::env(WINDOW_ROUTE_PASSES) \
   -verbose 1]
 set_thread_count $::env(THREADS)
 set counts [regexp -all -inline -line {Number of violations = \d+} $route_log]

@@ -21,7 +21,7 @@ window_place_vars  = $(BACKEND_VARS) CLONE_FANOUT CLOCK_PORT WINDOW_CHAIN_INPUTS
 window_route_files = $(BUILD_DIR)/7_1_window_place.odb $(BUILD_DIR)/7_1_window_changes.txt \
                      $(COMMON_TCL) $(FLOW_DIR)/window_common.tcl $(FLOW_DIR)/window_route.tcl \
                      $(SDC_FILE) $(BLOCK_LIB_FILES)
-window_route_vars  = $(BACKEND_VARS) ECO_ROUTE_THREADS RCX_RULES
+window_route_vars  = $(BACKEND_VARS) ECO_ROUTE_THREADS WINDOW_ROUTE_PASSES RCX_RULES
 
 window_fix_files = $(BUILD_DIR)/7_2_window_route.odb $(BUILD_DIR)/7_1_window_changes.txt \
                    $(COMMON_TCL) $(FLOW_DIR)/window_common.tcl $(FLOW_DIR)/window_fix.tcl \

@@ -29,6 +29,10 @@ r13     8b89d34     top    ECO, sign-off     +17.6   0       +5.3   0         0 
 r14     636232c     top    routed, finished  +22.4   0       -1.9   0         0      -           r14_top_port_registers_partial.rst
 r15     f8942d9     tile   routed, sign-off  +86.5   0       +5.6   0         0      3,103       r15_clean_build_clock_sinks.rst
 r15     f8942d9     top    ECO, sign-off     +7.8    0       +10.1  0         0      5,687       r15_clean_build_clock_sinks.rst
+r16     843428b     tile   routed, sign-off  +86.5   0       +5.6   0         0      3,103       r16_window_eco.rst
+r16     843428b     top    ECO, sign-off     +7.8    0       +10.1  0         0      5,687       r16_window_eco.rst
+r16     f86bf93     top    window ECO,       +7.8    0       -5.5   0         -      -           r16_window_eco.rst
+                           placed
 ======  ==========  =====  ================  ======  ======  =====  ========  =====  ==========  ======================================
 
 The RTL was frozen at commit 29921e1, after the assertions were armed only

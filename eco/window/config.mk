@@ -35,6 +35,10 @@ export WINDOW_CHAIN_INPUTS    = scan_in[64] scan_in[65] scan_in[66] scan_in[67] 
 export FINAL_STAGE            = 7_window
 export VIEW_SOURCE            = $(FINAL_STAGE)
 
+# The release's route ended its violations in 10 passes. The ECO's trial
+# routes had 1,400 left after 9, so the route stops at 30 passes.
+export WINDOW_ROUTE_PASSES    = 30
+
 # ----------------------------------------------------------------------------
 # Frozen table
 # ----------------------------------------------------------------------------

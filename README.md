@@ -38,6 +38,60 @@ on the same build (record check 15 of 15 within 2%). The hand-off views of both 
 build/views/ and described in doc/integration.rst. Release 1.0 (run r13)
 signed off the tile only; its top failed the clocks check.
 
+## Release 1.2: mass window ECO
+
+Release 1.2 adds the MASS_WINDOW register (offset 0x014, reset 0x0000FFFF),
+which clears every trigger-word entry further from the reference mass than
+the window (doc/plan.rst, section 8.1; doc/interface.rst, section 2.1). It is
+made as an ECO on release 1.1's routed top, 6_1_eco, and not by a rebuild:
+rtl/, tb/, model/, constraints/ and the base flow are release 1.1's, and
+eco/window/ holds the RTL, model and testbench patches that `make
+window-sources` applies to a copy in build/eco/window/src/. The tile does
+not change. The ECO's stages (flow/window_*.tcl, scripts/window_cones.py)
+synthesize the patched RTL, find the registers whose next state changes
+(118 register inputs and 16 new registers, proved by z3 for every other
+input), build their fan-in cones in the released database (1,007 gates),
+sweep the 645 gates left without loads, put the 16 new registers on free
+places of the `clk` chains 64 to 74 and on `clk` leaves, place the new
+cells in free sites with every released cell locked, repair, route, fill
+and write build/eco/window/7_window. Its sign-off configuration is
+signoff/p0f_top-window.toml, the top's limits with a frozen table
+(signoff/p0f_top-window.frozen.toml, written by the placement stage).
+
+Release 1.2 is not signed off. In run r16 (record in
+runs/r16_window_eco.rst), release 1.1 was rebuilt from an empty build
+folder at commit 843428b by `make signoff`, and all 39 of its lines passed
+again (`SIGNOFF PASS` at both levels, 28 and 30 checks). The ECO then ran in
+the same build folder: its function checks pass (bench, coverage 100%,
+mutants 29 of 30 and 18 of 20, drawn from the changed modules), and its
+placed and repaired database reads setup +7.8 ps at SS (the release's worst
+path) and hold -5.5 ps at FF on placement estimates, with 1,130 cells added
+against the goal of at most 2,046. Its detailed route did not converge
+before work stopped: 2,824 violations after four passes, where the
+release's route had none left after ten; a trial route of an earlier
+placement kept 1,400 after nine passes. So the ECO's database was not
+written, and none of its sign-off checks or own scripts ran on it; each
+stands in signoff/pending with that reason. Release 1.1 stays the signed-off
+release.
+
+Open for release 1.2, in the order that the next work takes them:
+
+- The route. The violations lie where the cone cells crowd released logic:
+  after two passes of the trial route, 1,512 of 10,294 lay in one 20 x 10
+  um window at the register file, whose read multiplexer the ECO rebuilds
+  for its 16 low bits, and about 1,900 at the merge. A site of padding on
+  each new cell moved the first pass only from 32,191 to 31,543. Placing
+  the cones over a wider area, or keeping the released read multiplexer
+  and adding only MASS_WINDOW's bits to it, are the next trials.
+- Then the ECO's last repair (flow/window_fix.tcl, hold on the extracted
+  layout), its hand-off views, its sign-off run with the frozen check and
+  its own scripts (scan shift through every chain, four-state, flat timing,
+  flop fanout, SLVT share), none of which has run on a final database.
+- The route stage routes every signal wire again on its guides, as the
+  release's ECO does, because a trial that kept the released wires stopped
+  on a pin without an access point (DRT-1231). The frozen check holds no
+  wires, so this is allowed, but it is not an incremental route.
+
 ## Targets and results
 
 The table below gives each target of the specification against its figure
