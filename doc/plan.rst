@@ -153,7 +153,7 @@ Level       Chains  Clock      Flops    Length       Flops counted
 tile        8       clk        2,906    342 to 457   2,737 registers, 169 clones
 top         11      clk        5,614    510 to 512   5,128 registers, 285
                                                      clones, 201 column copies
-top         11      clk        5,630    510 to 512   the 5,614 of release 1.1
+top         11      clk        5,630    511 to 512   the 5,614 of release 1.1
                                                      and the 16 of MASS_WINDOW
                                                      (window ECO)
 top         1       axi_clk    124      124          124 registers
@@ -493,7 +493,10 @@ a valid entry that the trigger word drops. The compare adds no register, and
 the trigger word still follows ``list_valid`` by 7 cycles, with one event
 accepted every 16 cycles. The reset value 0x0000FFFF keeps every valid entry,
 so with MASS_WINDOW never written the trigger word equals release 1.1's for
-every input.
+every input. The merge tests each entry of the two level-2 lists against
+the window before the third level selects from them, which gives the same
+four entries, because the window keeps the first entries of each list
+ordered by d.
 
 The following table works one event through the window, with MASS_REF = 135
 and third-level entries of m = 134, 137, 140 and 160 (d = 1, 2, 5 and 25).

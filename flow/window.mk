@@ -133,10 +133,14 @@ signoff-step-window-flat-%:
 # Figure
 # ----------------------------------------------------------------------------
 # doc/figures/window_cells.png: the feeder band of the ECO's database with
-# only the cells that the ECO added
+# only the cells that the ECO added. WINDOW_FIGURE_STAGE=7_1_window_place
+# draws the placed database, with the cells of its list of changes.
+WINDOW_FIGURE_STAGE ?= 7_window
+WINDOW_FIGURE_CELLS  = $(if $(filter 7_window,$(WINDOW_FIGURE_STAGE)),7_window_cells.txt,7_1_window_changes.txt)
+
 .PHONY: window-figure
 window-figure:
-	LAYOUT_ODB=$(FINAL_window).odb LAYOUT_CHANGES=$(WINDOW)/7_window_cells.txt \
+	LAYOUT_ODB=$(WINDOW)/$(WINDOW_FIGURE_STAGE).odb LAYOUT_CHANGES=$(WINDOW)/$(WINDOW_FIGURE_CELLS) \
 	LAYOUT_PNG=doc/figures/window_cells.png LAYOUT_RESOLUTION=0.15 LAYOUT_AREA="0 70 284 146" \
 	FLOW_DIR=flow QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init -no_splash scripts/draw_window.tcl

@@ -70,6 +70,18 @@ proc legalize_new_cells {} {
   global_connect
 }
 
+# The layout extracted into a SPEF file and read with the constraints as
+# sign-off reads them: parasitics, SDC, parasitics again (see eco.tcl)
+proc read_extracted {spef} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  read_spef -corner ss $spef
+  read_spef -corner ff $spef
+  read_top_constraints
+  read_spef -corner ss $spef
+  read_spef -corner ff $spef
+}
+
 # Placement estimates for every net, then the released top's extracted
 # parasitics for the nets that it had, which keep their wires
 proc window_parasitics {} {

@@ -37,15 +37,7 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 # Parasitics and constraints
 # ----------------------------------------------------------------------------
-# Read as sign-off reads them (see eco.tcl)
-set spef $reports_dir/7_3_window_fix_start.spef
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
-read_spef -corner ss $spef
-read_spef -corner ff $spef
-read_top_constraints
-read_spef -corner ss $spef
-read_spef -corner ff $spef
+read_extracted $reports_dir/7_3_window_fix_start.spef
 set_layers
 set_max_fanout $::env(CLONE_FANOUT) [current_design]
 
@@ -158,6 +150,7 @@ write_verilog -remove_cells [concat $::env(FILL_MASTERS) $::env(TAP_CELL_NAME)] 
 # ----------------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------------
+set spef $reports_dir/7_3_window_fix_end.spef
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $spef
 read_spef -corner ss $spef

@@ -86,16 +86,8 @@ write_stage 7_2_window_route
 # ----------------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------------
-# Extracted after the database is written, and read as sign-off reads it
-# (see eco.tcl).
-set spef $reports_dir/7_2_window_route.spef
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
-read_spef -corner ss $spef
-read_spef -corner ff $spef
-read_top_constraints
-read_spef -corner ss $spef
-read_spef -corner ff $spef
+# Extracted after the database is written
+read_extracted $reports_dir/7_2_window_route.spef
 
 set text "Mass window ECO, routed, before its last repair\n\n"
 append text [format "%-40s %10d\n" "new cells" [dict size $new_cells]]

@@ -58,6 +58,14 @@ and write build/eco/window/7_window. Its sign-off configuration is
 signoff/p0f_top-window.toml, the top's limits with a frozen table
 (signoff/p0f_top-window.frozen.toml, written by the placement stage).
 
+![Cells of the window ECO](doc/figures/window_cells.png)
+
+The feeder band of r16's placed ECO database (7_1_window_place, not routed)
+with only the 1,130 cells that the ECO added, drawn by `make window-figure
+WINDOW_FIGURE_STAGE=7_1_window_place`: the register file's cones in the
+pocket between the geometry and gain SRAMs, and the merge's east of the
+event buffers.
+
 Release 1.2 is not signed off. In run r16 (record in
 runs/r16_window_eco.rst), release 1.1 was rebuilt from an empty build
 folder at commit 843428b by `make signoff`, and all 39 of its lines passed
