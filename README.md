@@ -137,12 +137,23 @@ scripts, the others from `signoff`.
 | Scan | chains of at most 512 flops, full scan | tile 8 chains, 342 to 457; top 12 own chains, 510 to 512 with every copy; shift passes through all 76 (*flow*) | r15, f8942d9 | met |
 | Sizes | size check: at most 1.5 times `cells` (52,000 and 34,000), buffers and ties aside | tile 18,871 and top 32,774 logic cells against 78,000 and 51,000 (synthesized 20,418 and 36,063 with buffers) | r15, f8942d9 | met |
 | Sign-off | SIGNOFF PASS at both levels | tile PASS (27 checks pass); top PASS (29 checks pass) | r15, f68629c | met |
+| Release 1.1 rebuilt from an empty build | every `make signoff` line passes | all 39 lines pass; tile SIGNOFF PASS (28), top SIGNOFF PASS (30) | r16, 843428b | met |
+| Window ECO: bench | every run passes | 12 release runs and 5 window runs on the patched RTL | CI of cb3bab2 | met |
+| Window ECO: coverage | 90% lines and branches | 100% and 100% (1,005 lines, 408 branches) | CI of cb3bab2 | met |
+| Window ECO: mutants of the changed modules | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | CI of cb3bab2 | met; three survivors argued unobservable |
+| Window ECO: scan places | no chain over 512, no new scan port | chains 64 to 74 hold 5,630 flops in 5,632 places (*flow*) | r16, f86bf93 | met at placement; no shift simulation yet |
+| Window ECO: cells_added | at most 2,046 (twice the patch's 1,023) | 1,130 at placement (*flow*) | r16, f86bf93 | figure at placement; not signed off |
+| Window ECO: cells_moved | 0 | 0 released cells moved or resized at placement (*flow*); the frozen check's six keeps passed on an earlier placement (trial on r15) | r16, f86bf93 | not signed off |
+| Window ECO: setup and hold | slack >= 0 | setup +7.8 ps at SS, hold -5.5 ps at FF on placement estimates (*flow*) | r16, f86bf93 | open |
+| Window ECO: routing | no violations | 2,824 after four passes of the detailed route | r16, f86bf93 | open |
+| Window ECO: sign-off | SIGNOFF PASS | not run: no final database | r16 | open (signoff/pending) |
 
 The power figures are sign-off's, on the workload of the testbench, and the
 top's includes the seven SRAMs by their typical-only model, so it is an
 estimate. The top's IR analysis counts 3 mW more for each SRAM on top of that.
 
-Nothing stands in signoff/pending. The top's clocks item of r13 (port skew
+Nothing of release 1.1 stands in signoff/pending; its rows are the window
+ECO's (Release 1.2). The top's clocks item of r13 (port skew
 57.5 ps at SS, clock-pin slew 70.3 ps at TT) is closed in r15 at its cause.
 Sign-off judges a port register by its clock arrival midway between early
 and late against the mean of those midpoints; the flow now measures the
