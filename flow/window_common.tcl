@@ -70,6 +70,21 @@ proc legalize_new_cells {} {
   global_connect
 }
 
+# An incremental global route that starts from a global route of the whole
+# top, with the shelf and layer adjustments of the top's global route stage.
+# Started without one, in a fresh session, it knows no route of any other
+# net. Returns the shelf's obstruction, which the caller removes before the
+# database is written.
+proc start_incremental_route {} {
+  set shelf [open_routing_shelf]
+  foreach {layer adjustment} [env_list LAYER_ADJUSTMENTS] {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -congestion_iterations $::env(ROUTE_ITERATIONS)
+  global_route -start_incremental
+  return $shelf
+}
+
 # The layout extracted into a SPEF file and read with the constraints as
 # sign-off reads them: parasitics, SDC, parasitics again (see eco.tcl)
 proc read_extracted {spef} {

@@ -51,7 +51,10 @@ report_checks -path_delay min -scenes ff -fields {fanout cap slew}
 # ----------------------------------------------------------------------------
 # Setup is repaired only where it misses, and hold to the ECO's margin, on
 # the patch alone.
-global_route -start_incremental
+# In its first trial, an incremental route opened without a global route of
+# the whole top stopped the repair (RSZ-0074, no route to three of a net's
+# four pins).
+set shelf [start_incremental_route]
 hold_released 1
 if {[sta::worst_slack_scene ss max] < 0} {
   repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_vt_swap -skip_crit_vt_swap \
@@ -65,6 +68,8 @@ hold_released 0
 set start_status $placed_status
 legalize_new_cells
 global_route -end_incremental
+odb::dbObstruction_destroy $shelf
+set_layers
 
 # Nets of the repair's new cells and of the cells that it resized
 set touched [dict create]
@@ -95,7 +100,8 @@ foreach inst [$block getInsts] {
 proc route_block {name} {
   set_thread_count $::env(ECO_ROUTE_THREADS)
   set failed [catch {tee -variable ::route_log [list detailed_route \
-    -output_drc $::reports_dir/$name.rpt -verbose 1]} message]
+    -output_drc $::reports_dir/$name.rpt -droute_end_iter $::env(WINDOW_ROUTE_PASSES) \
+    -verbose 1]} message]
   set_thread_count $::env(THREADS)
   if {$failed} {
     return -code error $message

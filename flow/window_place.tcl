@@ -53,18 +53,9 @@ foreach inst [$block getInsts] {
 set lost [dict create]
 
 # The global route follows every change of this stage incrementally, so
-# that the database carries guides for the new and changed nets. It starts
-# from a global route of the whole released top, with the settings of its
-# global route stage: started without one, it routed the new nets as if no
-# other net used the grid (5% of the tracks), and the detailed router still
-# had 1,400 violations after nine passes.
+# that the database carries guides for the new and changed nets.
 remove_fillers
-set shelf [open_routing_shelf]
-foreach {layer adjustment} [env_list LAYER_ADJUSTMENTS] {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -congestion_iterations $::env(ROUTE_ITERATIONS)
-global_route -start_incremental
+set shelf [start_incremental_route]
 
 # ----------------------------------------------------------------------------
 # New cells and nets

@@ -26,7 +26,8 @@ window_route_vars  = $(BACKEND_VARS) ECO_ROUTE_THREADS WINDOW_ROUTE_PASSES RCX_R
 window_fix_files = $(BUILD_DIR)/7_2_window_route.odb $(BUILD_DIR)/7_1_window_changes.txt \
                    $(COMMON_TCL) $(FLOW_DIR)/window_common.tcl $(FLOW_DIR)/window_fix.tcl \
                    $(SDC_FILE) $(BLOCK_LIB_FILES) $(KLAYOUT_TECH_FILE) $(ADDITIONAL_GDS)
-window_fix_vars  = $(BACKEND_VARS) CLONE_FANOUT ECO_HOLD_MARGIN ECO_ROUTE_THREADS FILL_MASTERS \
+window_fix_vars  = $(BACKEND_VARS) CLONE_FANOUT ECO_HOLD_MARGIN ECO_ROUTE_THREADS WINDOW_ROUTE_PASSES \
+                   LAYER_ADJUSTMENTS ROUTE_ITERATIONS FILL_MASTERS \
                    GDS_FILES RCX_RULES
 
 $(STAMPS)/cones.sha:        $(BUILD_DIR)/1_synth.v

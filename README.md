@@ -94,7 +94,9 @@ Open for release 1.2, in the order that the next work takes them:
 - Then the ECO's last repair (flow/window_fix.tcl, hold on the extracted
   layout), its hand-off views, its sign-off run with the frozen check and
   its own scripts (scan shift through every chain, four-state, flat timing,
-  flop fanout, SLVT share), none of which has run on a final database.
+  flop fanout, SLVT share), none of which has run on a final database. The
+  last repair ran once, on a scratch route of three passes, and stopped
+  (RSZ-0074) at a cause now mended but not run again.
 - The route stage routes every signal wire again on its guides, as the
   release's ECO does, because a trial that kept the released wires stopped
   on a pin without an access point (DRT-1231). The frozen check holds no
@@ -233,17 +235,18 @@ sign-off command: only its SIGNOFF PASS at both levels signs the design off.
 
 | Command | Result |
 |---|---|
-| `bash .ci/run` | the landing checks (the test command): model tests, bench, coverage and mutants at both levels, both levels through placement with their floorplan and constraint checks, early sign-off on both placed databases, and scan shift through every chain |
+| `bash .ci/run` | the landing checks (the test command): model tests, bench, coverage and mutants at both levels and of the window ECO's patched RTL, both levels through placement with their floorplan and constraint checks, early sign-off on both placed databases, and scan shift through every chain |
+| `make window-handoff` | the window ECO on the released top, to its views in build/eco/window/handoff/ |
 | `make tile-place`, `make top-place` | a level through detailed placement, in build/LEVEL/ |
 | `make tile-route`, `make tile-finish` | a level through routing, and to its GDS (`top-` likewise) |
 | `make` | the hand-off views of both levels in build/views/ |
 | `make signoff` | every level rebuilt and signed off, with the project's own checks |
 | `make records RUN=rNN` | the build's lists of clones and column copies into runs/ |
 
-CI (`bash .ci/run`) passed all 13 of its steps on a clean clone of commit
-dbbf4c4, in 835 s. The later commits change only the top's finish, ECO and
-final report and the pending list, which CI does not run; on a clean clone
-of f68629c it passed again, 13 of 13 in 833 s.
+CI (`bash .ci/run`) runs 14 steps since the window ECO added its function
+step (the patched model's tests, and lock, design, bench, coverage and
+mutants of signoff/p0f_top-window.toml). It passed all 14 on a clean clone
+of commit cb3bab2 in 1,107 s, with an empty HOME.
 
 build/ is a link to a folder under /var/cache on the development machines and
 a plain folder elsewhere. Every stage reruns when the content of its inputs
