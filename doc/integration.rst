@@ -98,6 +98,11 @@ are those of release 1.1, as sign-off's frozen check holds them, so the
 abstract and the chip's floorplan need no change. The netlist, the
 parasitics, the timing models and the GDS are the ECO's own.
 
+The ECO is not signed off. In run r16 its detailed route had not converged
+(2,824 violations after four passes) when work stopped, so these views were
+not built, and release 1.1's views in build/views/ are the ones to
+integrate.
+
 3 Clocks and resets
 ===================
 
