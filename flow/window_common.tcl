@@ -70,19 +70,49 @@ proc legalize_new_cells {} {
   global_connect
 }
 
-# An incremental global route that starts from a global route of the whole
-# top, with the shelf and layer adjustments of the top's global route stage.
-# Started without one, in a fresh session, it knows no route of any other
-# net. Returns the shelf's obstruction, which the caller removes before the
-# database is written.
-proc start_incremental_route {} {
+# A global route of the whole top, with the shelf and layer adjustments of
+# the top's global route stage. Returns the shelf's obstruction, which the
+# caller removes before the database is written.
+proc route_whole_top {} {
   set shelf [open_routing_shelf]
   foreach {layer adjustment} [env_list LAYER_ADJUSTMENTS] {
     set_global_routing_layer_adjustment $layer $adjustment
   }
   global_route -congestion_iterations $::env(ROUTE_ITERATIONS)
+  return $shelf
+}
+
+# An incremental global route from a global route of the whole top. Started
+# without one, in a fresh session, it knows no route of any other net.
+proc start_incremental_route {} {
+  set shelf [route_whole_top]
   global_route -start_incremental
   return $shelf
+}
+
+# Every signal wire destroyed and the block routed again on its guides. The
+# router stops after WINDOW_ROUTE_PASSES passes, so that a route that does
+# not converge still ends and shows its violations. Returns the number of
+# nets routed and the router's last count of violations.
+proc route_every_net {report} {
+  set_layers
+  set nets 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr nets
+    }
+  }
+  set_thread_count $::env(ECO_ROUTE_THREADS)
+  tee -variable log [list detailed_route -output_drc $report \
+    -droute_end_iter $::env(WINDOW_ROUTE_PASSES) -verbose 1]
+  set_thread_count $::env(THREADS)
+  set counts [regexp -all -inline -line {Number of violations = \d+} $log]
+  if {![llength $counts]} {
+    error "the router printed no violation count"
+  }
+  regexp {\d+} [lindex $counts end] violations
+  return [list $nets $violations]
 }
 
 # The layout extracted into a SPEF file and read with the constraints as

@@ -50,11 +50,10 @@ report_checks -path_delay min -scenes ff -fields {fanout cap slew}
 # Repair
 # ----------------------------------------------------------------------------
 # Setup is repaired only where it misses, and hold to the ECO's margin, on
-# the patch alone.
-# In its first trial, an incremental route opened without a global route of
-# the whole top stopped the repair (RSZ-0074, no route to three of a net's
-# four pins).
-set shelf [start_incremental_route]
+# the patch alone and on the extracted parasitics. No incremental global
+# route is open: in the first trial of this stage the repair stopped with
+# RSZ-0074 (a net's global route reached one of its four pins) on a routed
+# database, with or without a global route of the whole top first.
 hold_released 1
 if {[sta::worst_slack_scene ss max] < 0} {
   repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_vt_swap -skip_crit_vt_swap \
@@ -65,71 +64,34 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_pin_swap -skip_vt
 set restored [restore_released_masters]
 hold_released 0
 
-set start_status $placed_status
-legalize_new_cells
-global_route -end_incremental
-odb::dbObstruction_destroy $shelf
-set_layers
-
-# Nets of the repair's new cells and of the cells that it resized
-set touched [dict create]
+# Cells that the repair added or resized
 set repair_cells 0
+set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $placed_masters $name] && [[$inst getMaster] getName] eq [dict get $placed_masters $name]} {
-    continue
-  }
   if {![dict exists $placed_masters $name]} {
     incr repair_cells
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
+    incr changed
+  } elseif {[[$inst getMaster] getName] ne [dict get $placed_masters $name]} {
+    incr changed
   }
 }
 
 # ----------------------------------------------------------------------------
 # Route
 # ----------------------------------------------------------------------------
-# The repair's nets lose their wires and are routed in this session, after
-# its incremental global route. Should the router stop on a pin without an
-# access point (DRT-1231, see window_route.tcl), every signal wire is
-# routed again on its guides.
-proc route_block {name} {
-  set_thread_count $::env(ECO_ROUTE_THREADS)
-  set failed [catch {tee -variable ::route_log [list detailed_route \
-    -output_drc $::reports_dir/$name.rpt -droute_end_iter $::env(WINDOW_ROUTE_PASSES) \
-    -verbose 1]} message]
-  set_thread_count $::env(THREADS)
-  if {$failed} {
-    return -code error $message
-  }
-  set counts [regexp -all -inline -line {Number of violations = \d+} $::route_log]
-  regexp {\d+} [lindex $counts end] violations
-  return $violations
-}
-
+# A repair is legalised with every cell of the routed top locked, and the
+# top is routed again as in the route stage: a global route of the whole
+# top with its global route stage's settings, then every signal wire on the
+# new guides.
 set violations 0
 set route_mode "none"
-if {[dict size $touched]} {
-  dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  set route_mode "changed nets"
-  if {[catch {route_block 7_3_window_drc} violations]} {
-    puts "the router stopped ($violations), so every signal wire is routed again"
-    foreach net [$block getNets] {
-      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    set route_mode "every net"
-    set violations [route_block 7_3_window_drc]
-  }
+if {$changed} {
+  set start_status $placed_status
+  legalize_new_cells
+  odb::dbObstruction_destroy [route_whole_top]
+  lassign [route_every_net $reports_dir/7_3_window_drc.rpt] rerouted violations
+  set route_mode "every net"
 }
 
 # ----------------------------------------------------------------------------
@@ -164,7 +126,7 @@ read_spef -corner ff $spef
 append text "\n"
 append text [format "%-40s %10d\n" "repair cells added" $repair_cells]
 append text [format "%-40s %10d\n" "released cells restored" $restored]
-append text [format "%-40s %10d\n" "nets of the repair" [dict size $touched]]
+append text [format "%-40s %10d\n" "cells added or resized" $changed]
 append text [format "%-40s %10s\n" "nets routed" $route_mode]
 append text [format "%-40s %10s\n\n" "router violations" $violations]
 append text [timing_lines "End, extracted parasitics, flow constraints"]

@@ -44,28 +44,7 @@ foreach name [dict keys $new_cells] {
 # the block is routed again on its guides, as in the release's ECO
 # (eco.tcl): the released nets keep the guides of the release's global
 # route, and the new and changed nets have those of the placement stage.
-set_layers
-set rerouted 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
-  }
-}
-
-# ----------------------------------------------------------------------------
-# Route
-# ----------------------------------------------------------------------------
-# The router stops after WINDOW_ROUTE_PASSES passes, so that a route that
-# does not converge still ends and shows its violations.
-set_thread_count $::env(ECO_ROUTE_THREADS)
-tee -variable route_log [list detailed_route \
-  -output_drc $reports_dir/7_2_window_drc.rpt \
-  -droute_end_iter $::env(WINDOW_ROUTE_PASSES) \
-  -verbose 1]
-set_thread_count $::env(THREADS)
-set counts [regexp -all -inline -line {Number of violations = \d+} $route_log]
-regexp {\d+} [lindex $counts end] violations
+lassign [route_every_net $reports_dir/7_2_window_drc.rpt] rerouted violations
 
 # Every net of two pins or more must have its wires.
 set unrouted {}
