@@ -120,10 +120,13 @@ now catches.
   read is answered (the interface does not specify it then).
 - The trials in section 2 ran on r15's database in the development build,
   not in a clean clone.
-- window_fix.tcl, the last repair on the extracted layout, ran once, on a
+- window_fix.tcl, the last repair on the extracted layout, was tried on a
   scratch copy of r16's placement routed for three passes only (8,930
   violations; setup read -3,821.6 ps on that unfinished route, hold
-  +1.2 ps). Its repair stopped with RSZ-0074 (a route that reached one of a
-  net's four pins), because its incremental global route opened without a
-  global route of the whole top; it now starts from one, as the placement
-  stage does, and has not run again to its end.
+  +1.2 ps). With an incremental global route open, its repair stopped with
+  RSZ-0074 (a net's route reached one of its four pins), twice: without and
+  with a global route of the whole top first. It now repairs with no global
+  route open and routes the whole top again afterwards; in its third trial
+  the setup repair ran for 15 minutes on the 922 endpoints of that
+  unfinished route without the error and was then stopped. The stage has
+  not run to its end.

@@ -95,8 +95,9 @@ Open for release 1.2, in the order that the next work takes them:
   layout), its hand-off views, its sign-off run with the frozen check and
   its own scripts (scan shift through every chain, four-state, flat timing,
   flop fanout, SLVT share), none of which has run on a final database. The
-  last repair ran once, on a scratch route of three passes, and stopped
-  (RSZ-0074) at a cause now mended but not run again.
+  last repair was tried only on a scratch route of three passes: with an
+  incremental global route open it stopped (RSZ-0074), and without one its
+  setup repair ran 15 minutes without error before it was stopped.
 - The route stage routes every signal wire again on its guides, as the
   release's ECO does, because a trial that kept the released wires stopped
   on a pin without an access point (DRT-1231). The frozen check holds no
@@ -245,8 +246,10 @@ sign-off command: only its SIGNOFF PASS at both levels signs the design off.
 
 CI (`bash .ci/run`) runs 14 steps since the window ECO added its function
 step (the patched model's tests, and lock, design, bench, coverage and
-mutants of signoff/p0f_top-window.toml). It passed all 14 on a clean clone
-of commit cb3bab2 in 1,107 s, with an empty HOME.
+mutants of signoff/p0f_top-window.toml). It passed all 14 on clean clones
+of commit cb3bab2 (1,107 s) and 8fb305e (1,060 s), with an empty HOME; the
+later commits change only the window ECO's stage scripts and documents,
+which CI does not run.
 
 build/ is a link to a folder under /var/cache on the development machines and
 a plain folder elsewhere. Every stage reruns when the content of its inputs
