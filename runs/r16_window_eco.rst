@@ -127,6 +127,6 @@ now catches.
   RSZ-0074 (a net's route reached one of its four pins), twice: without and
   with a global route of the whole top first. It now repairs with no global
   route open and routes the whole top again afterwards; in its third trial
-  the setup repair ran for 15 minutes on the 922 endpoints of that
+  the setup repair ran for about ten minutes on the 922 endpoints of that
   unfinished route without the error and was then stopped. The stage has
   not run to its end.

@@ -97,7 +97,7 @@ Open for release 1.2, in the order that the next work takes them:
   flop fanout, SLVT share), none of which has run on a final database. The
   last repair was tried only on a scratch route of three passes: with an
   incremental global route open it stopped (RSZ-0074), and without one its
-  setup repair ran 15 minutes without error before it was stopped.
+  setup repair ran about ten minutes without error before it was stopped.
 - The route stage routes every signal wire again on its guides, as the
   release's ECO does, because a trial that kept the released wires stopped
   on a pin without an access point (DRT-1231). The frozen check holds no
