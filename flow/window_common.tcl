@@ -45,9 +45,9 @@ proc load_count {net} {
 # Legalisation
 # ----------------------------------------------------------------------------
 # Every released cell is locked, so that only the new cells find sites. The
-# new cells are padded by a site on each side: packed from the centres of
-# their pins, they filled every free site at the register file and the
-# merge, and the detailed route kept 1,400 violations there.
+# new cells are padded by a site on each side, to spread them where they
+# crowd released logic at the register file and the merge. In r16 this took
+# the route's first pass only from 32,191 to 31,543 violations.
 proc legalize_new_cells {} {
   global block start_status
   set padded {}
