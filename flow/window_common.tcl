@@ -42,6 +42,97 @@ proc load_count {net} {
 }
 
 # ----------------------------------------------------------------------------
+# Spreading
+# ----------------------------------------------------------------------------
+# Square bins of WINDOW_BIN um over the band, where the legaliser puts
+# cells; a cell counts in the bin of its centre.
+proc bin_of {x y} {
+  set size [expr {round($::env(WINDOW_BIN) * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  return [list [expr {$x / $size}] [expr {$y / $size}]]
+}
+
+proc band_limits {} {
+  set geometry [floorplan_geometry]
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {round(([dict get $geometry band_bottom] + $::env(ROW_PAIR_HEIGHT)) * $units)}] \
+               [expr {round(([dict get $geometry band_top] - $::env(ROW_PAIR_HEIGHT)) * $units)}]]
+}
+
+# Cell area by bin, in square database units, of the given cells in the
+# band, the tiles and SRAMs aside
+proc bin_areas {insts} {
+  lassign [band_limits] low high
+  set areas [dict create]
+  foreach inst $insts {
+    if {[is_block $inst] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$y < $low || $y > $high} {
+      continue
+    }
+    set bin [bin_of [expr {([$box xMin] + [$box xMax]) / 2}] $y]
+    dict incr areas $bin [expr {[$box getDX] * [$box getDY]}]
+  }
+  return $areas
+}
+
+# Each cell, in the order given, takes the nearest bin to its wanted centre
+# (a dictionary of points by cell name) with room for it: the placeable area
+# times the density, less what the released and the earlier cells take.
+# Returns the lower-left corner of each cell, at its centre if its bin had
+# room and else at the middle of the bin that took it.
+proc spread_cells {insts wanted placeable released density} {
+  set size [expr {round($::env(WINDOW_BIN) * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  set room [dict create]
+  dict for {bin area} $placeable {
+    set used [expr {[dict exists $released $bin] ? [dict get $released $bin] : 0}]
+    dict set room $bin [expr {$density * $area - $used}]
+  }
+  set result [dict create]
+  set moved 0
+  foreach inst $insts {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight]}]
+    lassign [dict get $wanted [$inst getName]] x y
+    lassign [bin_of $x $y] bx by
+    set best ""
+    for {set ring 0} {$ring <= $::env(WINDOW_BIN_REACH) && $best eq ""} {incr ring} {
+      set best_distance ""
+      for {set i [expr {$bx - $ring}]} {$i <= $bx + $ring} {incr i} {
+        for {set j [expr {$by - $ring}]} {$j <= $by + $ring} {incr j} {
+          if {max(abs($i - $bx), abs($j - $by)) != $ring} {
+            continue
+          }
+          if {![dict exists $room [list $i $j]] || [dict get $room [list $i $j]] < $area} {
+            continue
+          }
+          set distance [expr {hypot(($i + 0.5) * $size - $x, ($j + 0.5) * $size - $y)}]
+          if {$best eq "" || $distance < $best_distance} {
+            set best [list $i $j]
+            set best_distance $distance
+          }
+        }
+      }
+    }
+    if {$best eq ""} {
+      error "no bin within $::env(WINDOW_BIN_REACH) of [$inst getName] has room for it"
+    }
+    dict set room $best [expr {[dict get $room $best] - $area}]
+    if {$best ne [list $bx $by]} {
+      set x [expr {round(([lindex $best 0] + 0.5) * $size)}]
+      set y [expr {round(([lindex $best 1] + 0.5) * $size)}]
+      incr moved
+    }
+    dict set result [$inst getName] [list [expr {$x - [$master getWidth] / 2}] \
+                                          [expr {$y - [$master getHeight] / 2}]]
+  }
+  puts "[llength $insts] new cells spread, $moved of them away from their centre's bin"
+  return $result
+}
+
+# ----------------------------------------------------------------------------
 # Legalisation
 # ----------------------------------------------------------------------------
 # Every released cell is locked, so that only the new cells find sites. The
@@ -90,29 +181,77 @@ proc start_incremental_route {} {
   return $shelf
 }
 
-# Every signal wire destroyed and the block routed again on its guides. The
-# router stops after WINDOW_ROUTE_PASSES passes, so that a route that does
-# not converge still ends and shows its violations. Returns the number of
-# nets routed and the router's last count of violations.
-proc route_every_net {report} {
+# The wires of the given nets destroyed and those nets routed on their
+# guides, every other wire kept. A router that keeps wires can stop on a
+# released pin without an access point (DRT-1231); that pin's net is then
+# added to the file at the path given, and the process ends with status 3,
+# for make to run the stage again in a fresh process (a second route in the
+# same session continues from the router's own copy of the first). The nets
+# listed in that file lose their wires too. The router stops after
+# WINDOW_ROUTE_PASSES passes, so that a route that does not converge still
+# ends and shows its violations. Returns the number of nets whose wires
+# were destroyed and the router's last count of violations.
+proc route_nets {names report access} {
+  set block [ord::get_db_block]
   set_layers
-  set nets 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr nets
-    }
+  if {[file exists $access]} {
+    set file [open $access]
+    lappend names {*}[split [string trim [read $file]] "\n"]
+    close $file
   }
+  set destroyed [dict create]
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "no net $name to route"
+    }
+    destroy_wires $net destroyed
+  }
+  puts "[dict size $destroyed] nets without wires"
   set_thread_count $::env(ECO_ROUTE_THREADS)
-  tee -variable log [list detailed_route -output_drc $report \
-    -droute_end_iter $::env(WINDOW_ROUTE_PASSES) -verbose 1]
+  set log_path "$report.log"
+  set failed [catch {tee -file $log_path [list detailed_route -output_drc $report \
+    -drc_report_iter_step 1 -droute_end_iter $::env(WINDOW_ROUTE_PASSES) -verbose 1]} message]
   set_thread_count $::env(THREADS)
+  set file [open $log_path]
+  set log [read $file]
+  close $file
+  if {$failed} {
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+    if {![llength $pins]} {
+      error "detailed route: $message"
+    }
+    set file [open $access a]
+    foreach {-> pin} $pins {
+      set split [string last "/" $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+      set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin [expr {$split + 1}] end]]}]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "DRT-1231 names $pin, which the database does not have"
+      }
+      puts "no access point at $pin: net [[$iterm getNet] getName] to be routed again"
+      puts $file [[$iterm getNet] getName]
+    }
+    close $file
+    exit 3
+  }
   set counts [regexp -all -inline -line {Number of violations = \d+} $log]
   if {![llength $counts]} {
     error "the router printed no violation count"
   }
   regexp {\d+} [lindex $counts end] violations
-  return [list $nets $violations]
+  return [list [dict size $destroyed] $violations]
+}
+
+proc destroy_wires {net destroyed_name} {
+  upvar $destroyed_name destroyed
+  if {[$net isSpecial]} {
+    error "[$net getName] is a special net"
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  dict set destroyed [$net getName] 1
 }
 
 # The layout extracted into a SPEF file and read with the constraints as

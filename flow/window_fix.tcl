@@ -64,34 +64,50 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_pin_swap -skip_vt
 set restored [restore_released_masters]
 hold_released 0
 
-# Cells that the repair added or resized
+# Cells that the repair added or resized, and their nets
 set repair_cells 0
 set changed 0
+set repair_nets [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $placed_masters $name]} {
     incr repair_cells
-    incr changed
-  } elseif {[[$inst getMaster] getName] ne [dict get $placed_masters $name]} {
-    incr changed
+  } elseif {[[$inst getMaster] getName] eq [dict get $placed_masters $name]} {
+    continue
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set repair_nets [$net getName] 1
+    }
   }
 }
+# Nets that lost a pin to a repair buffer keep wires to the pin they lost,
+# and are among the nets of the buffer.
 
 # ----------------------------------------------------------------------------
 # Route
 # ----------------------------------------------------------------------------
-# A repair is legalised with every cell of the routed top locked, and the
-# top is routed again as in the route stage: a global route of the whole
-# top with its global route stage's settings, then every signal wire on the
-# new guides.
+# A repair is legalised with every cell of the routed top locked. A global
+# route of the whole top with its global route stage's settings gives the
+# repair's nets their guides, and only those nets are routed again; every
+# other net keeps its wires.
 set violations 0
-set route_mode "none"
+set rerouted 0
 if {$changed} {
-  set start_status $placed_status
+  # Cells that the repair resized may move in the legalisation
+  set start_status [dict create]
+  dict for {name status} $placed_status {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [[$inst getMaster] getName] eq [dict get $placed_masters $name]} {
+      dict set start_status $name $status
+    }
+  }
   legalize_new_cells
   odb::dbObstruction_destroy [route_whole_top]
-  lassign [route_every_net $reports_dir/7_3_window_drc.rpt] rerouted violations
-  set route_mode "every net"
+  lassign [route_nets [dict keys $repair_nets] $reports_dir/7_3_window_drc.rpt \
+    $build_dir/7_3_window_access.txt] rerouted violations
 }
 
 # ----------------------------------------------------------------------------
@@ -127,7 +143,7 @@ append text "\n"
 append text [format "%-40s %10d\n" "repair cells added" $repair_cells]
 append text [format "%-40s %10d\n" "released cells restored" $restored]
 append text [format "%-40s %10d\n" "cells added or resized" $changed]
-append text [format "%-40s %10s\n" "nets routed" $route_mode]
+append text [format "%-40s %10d\n" "nets routed again" $rerouted]
 append text [format "%-40s %10s\n\n" "router violations" $violations]
 append text [timing_lines "End, extracted parasitics, flow constraints"]
 append text "\nClock arrival at port registers, ss\n[port_register_spread "after the ECO"]"

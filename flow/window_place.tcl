@@ -52,6 +52,10 @@ foreach inst [$block getInsts] {
 # found from the new cells in the route stage.
 set lost [dict create]
 
+# Area of the band's rows in bins, fill included, for the spreading of the
+# new cells
+set placeable [bin_areas [$block getInsts]]
+
 # The global route follows every change of this stage incrementally, so
 # that the database carries guides for the new and changed nets.
 remove_fillers
@@ -152,68 +156,12 @@ foreach sink [dict get $cones sinks] {
 }
 
 # ----------------------------------------------------------------------------
-# Dead logic
-# ----------------------------------------------------------------------------
-# Gates behind the old sink nets that no longer drive anything are removed,
-# back to the registers.
-set removed {}
-set candidates [lsort -unique [lmap net $old_nets {$net getName}]]
-while {[llength $candidates]} {
-  set next {}
-  foreach name $candidates {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [load_count $net]} {
-      continue
-    }
-    set driver [net_driver $net]
-    if {$driver eq ""} {
-      if {![llength [$net getBTerms]]} {
-        odb::dbNet_destroy $net
-      }
-      continue
-    }
-    set inst [$driver getInst]
-    set master [$inst getMaster]
-    if {[is_register $master] || [$master isBlock] || [is_block $inst]} {
-      continue
-    }
-    set busy 0
-    foreach output [$inst getITerms] {
-      if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [load_count [$output getNet]]} {
-        set busy 1
-      }
-    }
-    if {$busy} {
-      continue
-    }
-    set inputs {}
-    foreach input [$inst getITerms] {
-      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-        lappend inputs [[$input getNet] getName]
-      }
-    }
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
-        dict set lost [[$iterm getNet] getName] 1
-      }
-    }
-    lappend removed [list [$inst getName] [$master getName]]
-    odb::dbInst_destroy $inst
-    set net [$block findNet $name]
-    if {$net ne "NULL" && ![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
-      odb::dbNet_destroy $net
-    }
-    lappend next {*}$inputs
-  }
-  set candidates [lsort -unique $next]
-}
-puts "[llength $removed] dead cells removed"
-
-# ----------------------------------------------------------------------------
 # Cone inputs
 # ----------------------------------------------------------------------------
 # A released register drives the new gates from the least loaded of its
-# copies, so that no flop passes the fanout limit.
+# copies, so that no flop passes the fanout limit. A released gate whose
+# output the cones use gets its new loads before the sweep, which then
+# keeps it.
 proc copies {inst} {
   set result [list $inst]
   set d [[$inst findITerm D] getNet]
@@ -288,6 +236,64 @@ foreach cell [concat [dict get $cones cells] [dict get $cones registers]] {
 }
 
 # ----------------------------------------------------------------------------
+# Dead logic
+# ----------------------------------------------------------------------------
+# Gates behind the old sink nets that no longer drive anything are removed,
+# back to the registers.
+set removed {}
+set candidates [lsort -unique [lmap net $old_nets {$net getName}]]
+while {[llength $candidates]} {
+  set next {}
+  foreach name $candidates {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [load_count $net]} {
+      continue
+    }
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      if {![llength [$net getBTerms]]} {
+        odb::dbNet_destroy $net
+      }
+      continue
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[is_register $master] || [$master isBlock] || [is_block $inst]} {
+      continue
+    }
+    set busy 0
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [load_count [$output getNet]]} {
+        set busy 1
+      }
+    }
+    if {$busy} {
+      continue
+    }
+    set inputs {}
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        lappend inputs [[$input getNet] getName]
+      }
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+        dict set lost [[$iterm getNet] getName] 1
+      }
+    }
+    lappend removed [list [$inst getName] [$master getName]]
+    odb::dbInst_destroy $inst
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+      odb::dbNet_destroy $net
+    }
+    lappend next {*}$inputs
+  }
+  set candidates [lsort -unique $next]
+}
+puts "[llength $removed] dead cells removed"
+
+# ----------------------------------------------------------------------------
 # Places
 # ----------------------------------------------------------------------------
 # Each new cell starts at the centre of the pins that it connects to, found
@@ -332,11 +338,26 @@ for {set round 0} {$round < 20} {incr round} {
   }
 }
 foreach inst $new_insts {
-  set point [dict get $position [$inst getName]]
-  if {$point eq ""} {
+  if {[dict get $position [$inst getName]] eq ""} {
     error "[$inst getName] connects to nothing placed"
   }
-  $inst setLocation {*}$point
+}
+
+# Placed at the centres alone, the cones filled every free site around
+# them: in r16 the route then kept 1,512 violations in one 20 x 10 um
+# window at the register file. Each new cell goes instead to the bin
+# nearest its centre where the cells, new ones included, take at most
+# WINDOW_BIN_DENSITY of the row area.
+set released_insts {}
+foreach inst [$block getInsts] {
+  if {[dict exists $start_status [$inst getName]]} {
+    lappend released_insts $inst
+  }
+}
+set spread [spread_cells $new_insts $position $placeable [bin_areas $released_insts] \
+              $::env(WINDOW_BIN_DENSITY)]
+foreach inst $new_insts {
+  $inst setLocation {*}[dict get $spread [$inst getName]]
   $inst setPlacementStatus PLACED
 }
 

@@ -37,14 +37,11 @@ foreach name [dict keys $new_cells] {
   }
 }
 
-# Only the touched nets need new wires, but in a trial on an earlier
-# placement of this stage a router that kept the other wires stopped seven
-# minutes in on a released flop's scan enable pin without an access point
-# (DRT-1231). Every signal wire is destroyed instead and
-# the block is routed again on its guides, as in the release's ECO
-# (eco.tcl): the released nets keep the guides of the release's global
-# route, and the new and changed nets have those of the placement stage.
-lassign [route_every_net $reports_dir/7_2_window_drc.rpt] rerouted violations
+# Only the touched nets get new wires, on the guides of the placement
+# stage's incremental global route; every other net keeps the released
+# wires.
+lassign [route_nets [dict keys $touched] $reports_dir/7_2_window_drc.rpt \
+  $build_dir/7_2_window_access.txt] rerouted violations
 
 # Every net of two pins or more must have its wires.
 set unrouted {}

@@ -11,6 +11,10 @@ A sink is an input pin of a register, clock gate, SRAM or tile, or an
 output port. Its cone is the logic back to register outputs, macro outputs,
 input ports and constants, compared by structure with the release's. Gate
 and net names differ between the two syntheses, register names do not.
+
+A cone stops early at a gate output whose function a gate of the released
+database already computes (equal under the patterns and proved by z3): the
+ECO then takes that gate's output instead of building the logic again.
 """
 
 import argparse
@@ -308,11 +312,27 @@ def release_renames(synth, named):
     return renames
 
 
+# Instance names of a netlist written by OpenROAD
+def final_instances(path):
+    names = set()
+    instance = re.compile(r"^\s*\w+\s+(\\\S+|\w+)\s*\(\s*(\.|$)")
+    with open(path) as file:
+        for line in file:
+            match = instance.match(line)
+            if match:
+                names.add(match.group(1).lstrip("\\"))
+    if not names:
+        sys.exit(f"window cones: no instance in {path}")
+    return names
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--released", required=True, help="synthesized netlist of the release")
     parser.add_argument("--released-named", required=True, help="its copy with RTL register names")
     parser.add_argument("--patched", required=True, help="synthesized netlist of the patched RTL")
+    parser.add_argument("--released-final", required=True,
+                        help="netlist of the released database, for the gates that it still has")
     parser.add_argument("--top", default="p0f_top")
     parser.add_argument("--libraries", required=True, help="Liberty files, separated by spaces")
     parser.add_argument("--cones", required=True, help="output: cones for the ECO (JSON)")
@@ -371,21 +391,58 @@ def main():
                                if key not in patched_registers)
     new_keys = {patched.key(name) for name in new_registers}
 
-    # Cone cells, from the changed sinks back to the boundary
-    cone = set()
-    stack = [bit for _, bit in changed]
-    while stack:
-        bit = patched.source(stack.pop())
-        driver = patched.driver.get(bit) if isinstance(bit, int) else None
-        if driver is None or driver[0] != "cell" or patched.is_boundary(driver[1]):
+    # Released gate outputs by their values under the patterns, from gates
+    # that the released database still has (buffers aside, since the
+    # physical flow removes and adds those)
+    present = final_instances(arguments.released_final)
+    released_outputs = {}
+    for name, cell in released.cells.items():
+        if released.is_boundary(name) or BUFFER_TYPES.match(cell["type"]) \
+                or renames.get(name, name) not in present:
             continue
-        if driver[1] in cone:
-            continue
-        cone.add(driver[1])
-        cell = patched.cells[driver[1]]
         for pin, bits in cell["connections"].items():
-            if cell["port_directions"][pin] != "output":
-                stack.extend(bits)
+            if cell["port_directions"][pin] == "output" and isinstance(bits[0], int):
+                released_outputs.setdefault(released.value(bits[0]), (name, pin, bits[0]))
+
+    # Cone cells, from the changed sinks back to the boundary, or to a gate
+    # output that a released gate computes. A candidate that z3 does not
+    # prove equal is built, and the cones are walked again.
+    roots = {patched.source(bit) for _, bit in changed}
+    refused = set()
+    proved = {}
+    while True:
+        cone = set()
+        reused = {}
+        stack = [bit for _, bit in changed]
+        while stack:
+            bit = patched.source(stack.pop())
+            driver = patched.driver.get(bit) if isinstance(bit, int) else None
+            if driver is None or driver[0] != "cell" or patched.is_boundary(driver[1]):
+                continue
+            if driver[1] in cone or bit in reused:
+                continue
+            if bit not in roots and bit not in refused:
+                match = released_outputs.get(patched.value(bit))
+                if match is not None:
+                    reused[bit] = match
+                    continue
+            cone.add(driver[1])
+            cell = patched.cells[driver[1]]
+            for pin, bits in cell["connections"].items():
+                if cell["port_directions"][pin] != "output":
+                    stack.extend(bits)
+        pairs = [(bit, match[2], bit) for bit, match in reused.items() if bit not in proved]
+        if not pairs:
+            break
+        released.defined.clear()
+        patched.defined.clear()
+        with tempfile.TemporaryDirectory() as work:
+            unequal = set(prove(released, patched, pairs, work))
+        for bit, _, _ in pairs:
+            if bit in unequal:
+                refused.add(bit)
+            else:
+                proved[bit] = True
 
     # A bit as the ECO finds it: a new net, a pin of a cell that stays, a
     # port or a constant
@@ -403,6 +460,9 @@ def main():
         _, name, pin, index = driver
         if name in cone:
             return {"net": f"n{bit}"}
+        if bit in reused:
+            gate, gate_pin, _ = reused[bit]
+            return {"inst": renames.get(gate, gate), "pin": gate_pin}
         cell = patched.cells[name]
         return {"inst": database_name(name), "pin": patched.pin_name(cell["type"], pin, index)}
 
@@ -458,6 +518,8 @@ def main():
     lines.append(f"{'registers added':40s} {len(registers):8d}")
     lines.append(f"{'registers removed':40s} {len(removed_registers):8d}")
     lines.append(f"{'sinks dropped':40s} {len(dropped):8d}")
+    lines.append(f"{'released gate outputs used':40s} {len(reused):8d}")
+    lines.append(f"{'candidates that z3 refused':40s} {len(refused):8d}")
     lines.append(f"{'cone cells':40s} {len(cells):8d}")
     lines.append(f"{'patch cells (cone and registers)':40s} {len(cells) + len(registers):8d}")
     lines.append("")
@@ -474,7 +536,7 @@ def main():
         lines.append(f"  {cell_type:38s} {types[cell_type]:8d}")
     with open(arguments.report, "w") as file:
         file.write("\n".join(lines) + "\n")
-    print("\n".join(lines[:9]))
+    print("\n".join(lines[:11]))
 
 
 # Cones are walked by recursion, deeper than the default stack allows

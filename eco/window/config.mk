@@ -39,6 +39,16 @@ export VIEW_SOURCE            = $(FINAL_STAGE)
 # routes had 1,400 left after 9, so the route stops at 30 passes.
 export WINDOW_ROUTE_PASSES    = 30
 
+# Each new cell takes the bin of WINDOW_BIN um nearest its pins' centre in
+# which the cells take at most WINDOW_BIN_DENSITY of the row area, within
+# WINDOW_BIN_REACH bins
+export WINDOW_BIN             = 5
+export WINDOW_BIN_DENSITY     = 0.70
+export WINDOW_BIN_REACH       = 12
+
+# Times that the route starts again after a pin without an access point
+export WINDOW_ROUTE_RETRIES   = 6
+
 # ----------------------------------------------------------------------------
 # Frozen table
 # ----------------------------------------------------------------------------
