@@ -163,7 +163,6 @@ except = [
   "_38591_",
   "_38593_",
   "_38596_",
-  "_38597_",
   "_38601_",
   "_38602_",
   "_38606_",
@@ -386,83 +385,46 @@ except = [
   "_50406_",
   "_50407_",
   "_50408_",
-  "_50410_",
-  "_50413_",
-  "_50414_",
   "_50416_",
-  "_50417_",
   "_50419_",
-  "_50421_",
   "_50423_",
   "_50424_",
-  "_50425_",
-  "_50426_",
-  "_50427_",
-  "_50428_",
-  "_50429_",
   "_50430_",
   "_50431_",
   "_50433_",
   "_50434_",
   "_50435_",
   "_50436_",
-  "_50437_",
-  "_50438_",
-  "_50439_",
-  "_50440_",
-  "_50441_",
   "_50443_",
   "_50444_",
   "_50445_",
   "_50446_",
   "_50447_",
   "_50448_",
-  "_50449_",
-  "_50450_",
-  "_50451_",
-  "_50452_",
-  "_50453_",
   "_50454_",
   "_50455_",
   "_50456_",
   "_50457_",
   "_50458_",
   "_50459_",
-  "_50460_",
-  "_50461_",
-  "_50462_",
-  "_50463_",
-  "_50464_",
   "_50465_",
   "_50466_",
   "_50467_",
   "_50468_",
   "_50469_",
   "_50470_",
-  "_50471_",
-  "_50472_",
-  "_50473_",
-  "_50474_",
-  "_50475_",
   "_50476_",
   "_50477_",
   "_50478_",
   "_50479_",
   "_50480_",
   "_50481_",
-  "_50482_",
-  "_50484_",
-  "_50485_",
-  "_50486_",
-  "_50487_",
   "_50488_",
   "_50489_",
   "_50490_",
   "_50493_",
   "_50494_",
   "_50495_",
-  "_50496_",
-  "_50497_",
   "_50498_",
   "_50499_",
   "_50500_",
@@ -471,8 +433,6 @@ except = [
   "_50503_",
   "_50504_",
   "_50505_",
-  "_50506_",
-  "_50507_",
   "_50508_",
   "_50509_",
   "_50510_",
@@ -481,8 +441,6 @@ except = [
   "_50513_",
   "_50514_",
   "_50515_",
-  "_50516_",
-  "_50517_",
   "_50518_",
   "_50519_",
   "_50520_",
@@ -491,8 +449,6 @@ except = [
   "_50523_",
   "_50524_",
   "_50525_",
-  "_50526_",
-  "_50527_",
   "_50528_",
   "_50529_",
   "_50530_",
@@ -500,8 +456,6 @@ except = [
   "_50532_",
   "_50533_",
   "_50534_",
-  "_50535_",
-  "_50536_",
   "_50537_",
   "_50538_",
   "_50539_",
@@ -520,8 +474,6 @@ except = [
   "_50552_",
   "_50553_",
   "_50554_",
-  "_50555_",
-  "_50556_",
   "_50557_",
   "_50558_",
   "_50559_",
@@ -542,25 +494,12 @@ except = [
   "_50574_",
   "_50575_",
   "_50576_",
-  "_50577_",
-  "_50578_",
-  "_50579_",
-  "_50580_",
-  "_50581_",
   "_50582_",
   "_50583_",
   "_50584_",
-  "_50585_",
-  "_50586_",
-  "_50587_",
   "_50588_",
   "_50589_",
   "_50590_",
-  "_50591_",
-  "_50592_",
-  "_50593_",
-  "_50594_",
-  "_50595_",
   "_50596_",
   "_50597_",
   "_50598_",
@@ -570,11 +509,6 @@ except = [
   "_50602_",
   "_50603_",
   "_50604_",
-  "_50605_",
-  "_50606_",
-  "_50607_",
-  "_50608_",
-  "_50609_",
   "_50610_",
   "_50611_",
   "_50612_",
@@ -590,8 +524,6 @@ except = [
   "_50622_",
   "_50623_",
   "_50624_",
-  "_50625_",
-  "_50626_",
   "_50627_",
   "_50628_",
   "_50629_",
@@ -600,11 +532,8 @@ except = [
   "_58781_",
   "_58782_",
   "_58783_",
-  "_58784_",
   "_58785_",
   "_58786_",
-  "_58787_",
-  "_58788_",
   "_58789_",
   "_58790_",
   "_65154_",
@@ -622,22 +551,18 @@ except = [
   "_65166_",
   "_65167_",
   "fanout5089",
-  "fanout5509",
   "hold10682",
   "hold10683",
   "hold10684",
   "hold10685",
-  "hold10737",
   "hold10738",
   "hold10739",
   "hold10740",
   "hold10741",
-  "hold7922",
   "hold7923",
   "hold7924",
   "load_slew5301",
   "load_slew5302",
-  "load_slew5510",
   "place3335",
   "place3347",
   "place3348",
@@ -651,10 +576,7 @@ except = [
   "place3428",
   "place3429",
   "place3430",
-  "place3606",
   "place4253",
-  "rebuffer10169",
-  "u_front.u_matcher.cal_done_select_q[0]$_DFF_P__clone1_inverter",
   "u_front.u_matcher.cal_done_select_q[1]$_DFF_P__clone1_inverter",
   "u_merge.order3_q[1]$_DFF_P__inverter",
   "u_merge.order3_q[2]$_DFF_P__clone1_inverter",
