@@ -58,8 +58,20 @@ proc band_limits {} {
                [expr {round(([dict get $geometry band_top] - $::env(ROW_PAIR_HEIGHT)) * $units)}]]
 }
 
-# Cell area by bin, in square database units, of the given cells in the
-# band, the tiles and SRAMs aside
+# Signal pins of a master
+proc signal_pins {master} {
+  set count 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Cell area, in square database units, and signal pins by bin, of the given
+# cells in the band, the tiles and SRAMs aside, as a dictionary of
+# {area pins} by bin
 proc bin_areas {insts} {
   lassign [band_limits] low high
   set areas [dict create]
@@ -73,28 +85,35 @@ proc bin_areas {insts} {
       continue
     }
     set bin [bin_of [expr {([$box xMin] + [$box xMax]) / 2}] $y]
-    dict incr areas $bin [expr {[$box getDX] * [$box getDY]}]
+    lassign [expr {[dict exists $areas $bin] ? [dict get $areas $bin] : {0 0}}] area pins
+    dict set areas $bin [list [expr {$area + [$box getDX] * [$box getDY]}] \
+                              [expr {$pins + [signal_pins [$inst getMaster]]}]]
   }
   return $areas
 }
 
 # Each cell, in the order given, takes the nearest bin to its wanted centre
-# (a dictionary of points by cell name) with room for it: the placeable area
-# times the density, less what the released and the earlier cells take.
-# Returns the lower-left corner of each cell, at its centre if its bin had
-# room and else at the middle of the bin that took it.
-proc spread_cells {insts wanted placeable released density} {
-  set size [expr {round($::env(WINDOW_BIN) * [[ord::get_db_block] getDbUnitsPerMicron])}]
+# (a dictionary of points by cell name) with room for it: the placeable
+# area times WINDOW_BIN_DENSITY, and WINDOW_BIN_PINS signal pins a square
+# micron of it, less what the released and the earlier cells take. Returns
+# the lower-left corner of each cell, at its centre if its bin had room and
+# else at the middle of the bin that took it.
+proc spread_cells {insts wanted placeable released} {
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set size [expr {round($::env(WINDOW_BIN) * $units)}]
   set room [dict create]
-  dict for {bin area} $placeable {
-    set used [expr {[dict exists $released $bin] ? [dict get $released $bin] : 0}]
-    dict set room $bin [expr {$density * $area - $used}]
+  dict for {bin total} $placeable {
+    lassign $total area
+    lassign [expr {[dict exists $released $bin] ? [dict get $released $bin] : {0 0}}] used pins
+    dict set room $bin [list [expr {$::env(WINDOW_BIN_DENSITY) * $area - $used}] \
+      [expr {$::env(WINDOW_BIN_PINS) * $area / double($units * $units) - $pins}]]
   }
   set result [dict create]
   set moved 0
   foreach inst $insts {
     set master [$inst getMaster]
     set area [expr {[$master getWidth] * [$master getHeight]}]
+    set pins [signal_pins $master]
     lassign [dict get $wanted [$inst getName]] x y
     lassign [bin_of $x $y] bx by
     set best ""
@@ -102,10 +121,11 @@ proc spread_cells {insts wanted placeable released density} {
       set best_distance ""
       for {set i [expr {$bx - $ring}]} {$i <= $bx + $ring} {incr i} {
         for {set j [expr {$by - $ring}]} {$j <= $by + $ring} {incr j} {
-          if {max(abs($i - $bx), abs($j - $by)) != $ring} {
+          if {max(abs($i - $bx), abs($j - $by)) != $ring || ![dict exists $room [list $i $j]]} {
             continue
           }
-          if {![dict exists $room [list $i $j]] || [dict get $room [list $i $j]] < $area} {
+          lassign [dict get $room [list $i $j]] free_area free_pins
+          if {$free_area < $area || $free_pins < $pins} {
             continue
           }
           set distance [expr {hypot(($i + 0.5) * $size - $x, ($j + 0.5) * $size - $y)}]
@@ -119,7 +139,8 @@ proc spread_cells {insts wanted placeable released density} {
     if {$best eq ""} {
       error "no bin within $::env(WINDOW_BIN_REACH) of [$inst getName] has room for it"
     }
-    dict set room $best [expr {[dict get $room $best] - $area}]
+    lassign [dict get $room $best] free_area free_pins
+    dict set room $best [list [expr {$free_area - $area}] [expr {$free_pins - $pins}]]
     if {$best ne [list $bx $by]} {
       set x [expr {round(([lindex $best 0] + 0.5) * $size)}]
       set y [expr {round(([lindex $best 1] + 0.5) * $size)}]

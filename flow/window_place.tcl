@@ -346,16 +346,19 @@ foreach inst $new_insts {
 # Placed at the centres alone, the cones filled every free site around
 # them: in r16 the route then kept 1,512 violations in one 20 x 10 um
 # window at the register file. Each new cell goes instead to the bin
-# nearest its centre where the cells, new ones included, take at most
-# WINDOW_BIN_DENSITY of the row area.
+# nearest its centre where the cells, new ones included, stay within
+# WINDOW_BIN_DENSITY of the row area and WINDOW_BIN_PINS signal pins a
+# square micron. With the area limit alone, a route kept 656 violations
+# after three passes in a 10 x 10 um window at the band's upper edge, where
+# 156 new cells of 5.5 pins each had found room among sparse released ones
+# (26 pins a square micron there).
 set released_insts {}
 foreach inst [$block getInsts] {
   if {[dict exists $start_status [$inst getName]]} {
     lappend released_insts $inst
   }
 }
-set spread [spread_cells $new_insts $position $placeable [bin_areas $released_insts] \
-              $::env(WINDOW_BIN_DENSITY)]
+set spread [spread_cells $new_insts $position $placeable [bin_areas $released_insts]]
 foreach inst $new_insts {
   $inst setLocation {*}[dict get $spread [$inst getName]]
   $inst setPlacementStatus PLACED

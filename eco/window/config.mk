@@ -40,10 +40,13 @@ export VIEW_SOURCE            = $(FINAL_STAGE)
 export WINDOW_ROUTE_PASSES    = 30
 
 # Each new cell takes the bin of WINDOW_BIN um nearest its pins' centre in
-# which the cells take at most WINDOW_BIN_DENSITY of the row area, within
-# WINDOW_BIN_REACH bins
+# which the cells take at most WINDOW_BIN_DENSITY of the row area and
+# WINDOW_BIN_PINS signal pins a square micron of it, within WINDOW_BIN_REACH
+# bins. The released top has 15.1 pins a square micron of row area in its
+# median bin and 18.6 at the 90th percentile.
 export WINDOW_BIN             = 5
 export WINDOW_BIN_DENSITY     = 0.70
+export WINDOW_BIN_PINS        = 18
 export WINDOW_BIN_REACH       = 12
 
 # Times that the route starts again after a pin without an access point
