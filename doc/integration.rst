@@ -80,15 +80,19 @@ window-synth               The patched RTL synthesized with the top's
                            settings.
 window-cones               The registers whose next state the patch changes,
                            found by simulation and proved by z3, and their
-                           fan-in cones (scripts/window_cones.py).
+                           fan-in cones, which stop at any gate output that
+                           a released gate computes, proved equal by z3
+                           (scripts/window_cones.py).
 window-place               The cones built in the released database, the
                            dead gates swept, the new registers hung on
                            ``clk`` leaves and on free places of chains 64
-                           to 74, placed in free sites with every released
-                           cell locked, and repaired.
-window-route               The changed nets routed, then hold and any setup
-                           miss repaired on the extracted layout, fill and
-                           GDS.
+                           to 74, the new cells spread over free sites with
+                           every released cell locked, and repaired.
+window-route               The changed nets routed, every other wire kept,
+                           then hold and any setup miss repaired on the
+                           extracted layout, fill and GDS. A route that
+                           stops on a pin without an access point runs
+                           again with that pin's net routed too.
 window-handoff             Parasitics, the abstract, the timing models and
                            the views gathered.
 =========================  ===================================================
@@ -98,8 +102,8 @@ are those of release 1.1, as sign-off's frozen check holds them, so the
 abstract and the chip's floorplan need no change. The netlist, the
 parasitics, the timing models and the GDS are the ECO's own.
 
-The ECO is not signed off. In run r16 its detailed route had not converged
-(2,824 violations after four passes) when work stopped, so these views were
+The ECO is not signed off. In run r17 its detailed route had not converged
+(660 violations after nine passes) when work stopped, so these views were
 not built, and release 1.1's views in build/views/ are the ones to
 integrate.
 

@@ -89,10 +89,13 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 # Route
 # ----------------------------------------------------------------------------
-# A repair is legalised with every cell of the routed top locked. A global
-# route of the whole top with its global route stage's settings gives the
-# repair's nets their guides, and only those nets are routed again; every
-# other net keeps its wires.
+# A repair is legalised with every cell of the routed top locked. An
+# incremental global route, opened after a global route of the whole top in
+# this session, gives the repair's new nets their guides when it ends (on a
+# routed database the whole-top route itself routes nothing, and an
+# incremental route opened without it gave a new net no guide in a trial).
+# Only the repair's nets are routed again; every other net keeps its wires,
+# and a released net that lost a pin to a buffer keeps its guides.
 set violations 0
 set rerouted 0
 if {$changed} {
@@ -105,7 +108,9 @@ if {$changed} {
     }
   }
   legalize_new_cells
-  odb::dbObstruction_destroy [route_whole_top]
+  set shelf [start_incremental_route]
+  tee -variable global_log {global_route -end_incremental -verbose}
+  odb::dbObstruction_destroy $shelf
   lassign [route_nets [dict keys $repair_nets] $reports_dir/7_3_window_drc.rpt \
     $build_dir/7_3_window_access.txt] rerouted violations
 }

@@ -50,58 +50,67 @@ window-sources` applies to a copy in build/eco/window/src/. The tile does
 not change. The ECO's stages (flow/window_*.tcl, scripts/window_cones.py)
 synthesize the patched RTL, find the registers whose next state changes
 (118 register inputs and 16 new registers, proved by z3 for every other
-input), build their fan-in cones in the released database (1,007 gates),
-sweep the 645 gates left without loads, put the 16 new registers on free
-places of the `clk` chains 64 to 74 and on `clk` leaves, place the new
-cells in free sites with every released cell locked, repair, route, fill
-and write build/eco/window/7_window. Its sign-off configuration is
+input), build their fan-in cones in the released database, stopping at any
+gate output that a released gate already computes (113 such outputs, each
+proved equal by z3; 814 gates built), sweep the 567 gates left without
+loads, put the 16 new registers on free places of the `clk` chains 64 to 74
+and on `clk` leaves, spread the new cells over free sites with every
+released cell locked (each in the nearest 5 um bin below 70% of its row
+area and 18 signal pins a square micron), repair, route only the nets that
+changed, keeping every other wire of the release, fill and write
+build/eco/window/7_window. Its sign-off configuration is
 signoff/p0f_top-window.toml, the top's limits with a frozen table
 (signoff/p0f_top-window.frozen.toml, written by the placement stage).
 
 ![Cells of the window ECO](doc/figures/window_cells.png)
 
-The feeder band of r16's placed ECO database (7_1_window_place, not routed)
-with only the 1,130 cells that the ECO added, drawn by `make window-figure
-WINDOW_FIGURE_STAGE=7_1_window_place`: the register file's cones in the
-pocket between the geometry and gain SRAMs, and the merge's east of the
-event buffers.
+The feeder band of r17's placed ECO database (7_1_window_place, not routed)
+with only the 922 cells that the ECO added, drawn by `make window-figure
+WINDOW_FIGURE_STAGE=7_1_window_place` at commit fe8710e: the register
+file's cones in the pocket between the geometry and gain SRAMs and below
+them, and the merge's east of the event buffers, under tiles 2 and 3.
 
 Release 1.2 is not signed off. In run r16 (record in
 runs/r16_window_eco.rst), release 1.1 was rebuilt from an empty build
 folder at commit 843428b by `make signoff`, and all 39 of its lines passed
-again (`SIGNOFF PASS` at both levels, 28 and 30 checks). The ECO then ran in
-the same build folder: its function checks pass (bench, coverage 100%,
-mutants 29 of 30 and 18 of 20, drawn from the changed modules), and its
-placed and repaired database reads setup +7.8 ps at SS (the release's worst
-path) and hold -5.5 ps at FF on placement estimates, with 1,130 cells added
-against the goal of at most 2,046. Its detailed route did not converge
-before work stopped: 2,824 violations after four passes, where the
-release's route had none left after ten; a trial route of an earlier
-placement kept 1,400 after nine passes. So the ECO's database was not
-written, and none of its sign-off checks or own scripts ran on it; each
-stands in signoff/pending with that reason. Release 1.1 stays the signed-off
-release.
+again (`SIGNOFF PASS` at both levels, 28 and 30 checks). The ECO's function
+checks pass (bench, coverage 100%, mutants 29 of 30 and 18 of 20, drawn
+from the changed modules; four-state on the patched RTL). In run r17
+(record in runs/r17_window_eco_route.rst) the ECO's stages ran again in
+r16's build folder at commit fe8710e: its placed and repaired database
+reads setup +7.8 ps at SS (the release's worst path) and hold -11.2 ps at FF
+on placement estimates, with 922 cells added against the goal of at most
+2,046. Its detailed route, of the 1,643 changed nets with every other wire
+kept, had 660 violations left after nine passes (13,401 after the first)
+and was still running when work stopped; r16's route of every wire on the
+earlier placement had 2,824 after four, and r17's after four had 1,416. So
+the ECO's database was not written, and none of its sign-off checks or own
+scripts on the final database ran; each stands in signoff/pending with
+that reason. Release 1.1 stays the signed-off release.
 
 Open for release 1.2, in the order that the next work takes them:
 
-- The route. The violations lie where the cone cells crowd released logic:
-  after two passes of the trial route, 1,512 of 10,294 lay in one 20 x 10
-  um window at the register file, whose read multiplexer the ECO rebuilds
-  for its 16 low bits, and about 1,900 at the merge. A site of padding on
-  each new cell moved the first pass only from 32,191 to 31,543. Placing
-  the cones over a wider area, or keeping the released read multiplexer
-  and adding only MASS_WINDOW's bits to it, are the next trials.
+- The route. After seven passes of r17's route, 394 of its 799 violations
+  lay in the 7 um strip between the lower tiles and the geometry SRAMs
+  (x 110 to 140 um), through which the register file's new nets pass, and
+  402 under the lower left corner of tile 3 (x 220 to 240 um), at the top
+  of the merge's cones; from the seventh pass on they fell by about a tenth
+  a pass. The next trials: a larger global-route adjustment on M2 to M4 for
+  the ECO's nets, so that their guides leave the strip for the layers over
+  the SRAMs; no new cell in the strip or in the band's edge rows under a
+  tile; and a route budget of about two and a half hours.
 - Then the ECO's last repair (flow/window_fix.tcl, hold on the extracted
-  layout), its hand-off views, its sign-off run with the frozen check and
-  its own scripts (scan shift through every chain, four-state, flat timing,
-  flop fanout, SLVT share), none of which has run on a final database. The
-  last repair was tried only on a scratch route of three passes: with an
-  incremental global route open it stopped (RSZ-0074), and without one its
-  setup repair ran about ten minutes without error before it was stopped.
-- The route stage routes every signal wire again on its guides, as the
-  release's ECO does, because a trial that kept the released wires stopped
-  on a pin without an access point (DRT-1231). The frozen check holds no
-  wires, so this is allowed, but it is not an incremental route.
+  layout, only its own nets routed again), its hand-off views, its sign-off
+  run with the frozen check and its own scripts (scan shift through every
+  chain, flat timing, flop fanout, SLVT share, port register spread), none
+  of which has run on a final database. The last repair has never run to
+  its end.
+- Every route attempt so far first stopped on a released flop's scan
+  enable pin without an access point (DRT-1231, the same pin in each); the
+  route stage then starts again with that pin's net routed too, which costs
+  about 8 minutes.
+- One `make signoff` from an empty build folder that covers release 1.1 and
+  the ECO together has not run.
 
 ## Targets and results
 
@@ -144,12 +153,13 @@ scripts, the others from `signoff`.
 | Window ECO: bench | every run passes | 12 release runs and 5 window runs on the patched RTL | CI of cb3bab2 | met |
 | Window ECO: coverage | 90% lines and branches | 100% and 100% (1,005 lines, 408 branches) | CI of cb3bab2 | met |
 | Window ECO: mutants of the changed modules | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | CI of cb3bab2 | met; three survivors argued unobservable |
-| Window ECO: scan places | no chain over 512, no new scan port | chains 64 to 74 hold 5,630 flops in 5,632 places (*flow*) | r16, f86bf93 | met at placement; no shift simulation yet |
-| Window ECO: cells_added | at most 2,046 (twice the patch's 1,023) | 1,130 at placement (*flow*) | r16, f86bf93 | figure at placement; not signed off |
-| Window ECO: cells_moved | 0 | 0 released cells moved or resized at placement (*flow*); the frozen check's six keeps passed on an earlier placement (trial on r15) | r16, f86bf93 | not signed off |
-| Window ECO: setup and hold | slack >= 0 | setup +7.8 ps at SS, hold -5.5 ps at FF on placement estimates (*flow*) | r16, f86bf93 | open |
-| Window ECO: routing | no violations | 2,824 after four passes of the detailed route | r16, f86bf93 | open |
-| Window ECO: sign-off | SIGNOFF PASS | not run: no final database | r16 | open (signoff/pending) |
+| Window ECO: scan places | no chain over 512, no new scan port | chains 64 to 74 hold 5,630 flops in 5,632 places (*flow*) | r17, fe8710e | met at placement; no shift simulation yet |
+| Window ECO: cells_added | at most 2,046 (twice the patch's 1,023 without reused gates) | 922 at placement (*flow*) | r17, fe8710e | figure at placement; not signed off |
+| Window ECO: cells_moved | 0 | 0 released cells moved; 1 resized by the repair and given its master back (*flow*); the frozen check's six keeps passed on an earlier placement (trial on r15) | r17, fe8710e | not signed off |
+| Window ECO: setup and hold | slack >= 0 | setup +7.8 ps at SS, hold -11.2 ps at FF on placement estimates (*flow*) | r17, fe8710e | open |
+| Window ECO: four-state | the four-state run passes | FOUR STATE PASS after 550 cycles (patched RTL) | r17, fe8710e | met |
+| Window ECO: routing | no violations | 660 after nine passes of the detailed route, still running | r17, fe8710e | open |
+| Window ECO: sign-off | SIGNOFF PASS | not run: no final database | r17 | open (signoff/pending) |
 
 The power figures are sign-off's, on the workload of the testbench, and the
 top's includes the seven SRAMs by their typical-only model, so it is an
