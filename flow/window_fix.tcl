@@ -86,6 +86,31 @@ foreach inst [$block getInsts] {
 # Nets that lost a pin to a repair buffer keep wires to the pin they lost,
 # and are among the nets of the buffer.
 
+# Signal nets that the route stage's last violations name are routed again
+# too: in r17 its route kept two spacing violations to VSS through its last
+# ten passes.
+set drc_nets 0
+set file [open $reports_dir/7_2_window_drc.rpt]
+foreach line [split [read $file] "\n"] {
+  if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
+    continue
+  }
+  foreach source $sources {
+    if {![regexp {^net:(.+)$} $source -> name]} {
+      continue
+    }
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "7_2_window_drc.rpt names net $name, which the database does not have"
+    }
+    if {![$net isSpecial] && ![dict exists $repair_nets $name]} {
+      dict set repair_nets $name 1
+      incr drc_nets
+    }
+  }
+}
+close $file
+
 # ----------------------------------------------------------------------------
 # Route
 # ----------------------------------------------------------------------------
@@ -111,6 +136,8 @@ if {$changed} {
   set shelf [start_incremental_route]
   tee -variable global_log {global_route -end_incremental -verbose}
   odb::dbObstruction_destroy $shelf
+}
+if {$changed || $drc_nets} {
   lassign [route_nets [dict keys $repair_nets] $reports_dir/7_3_window_drc.rpt \
     $build_dir/7_3_window_access.txt] rerouted violations
 }
@@ -148,6 +175,7 @@ append text "\n"
 append text [format "%-40s %10d\n" "repair cells added" $repair_cells]
 append text [format "%-40s %10d\n" "released cells restored" $restored]
 append text [format "%-40s %10d\n" "cells added or resized" $changed]
+append text [format "%-40s %10d\n" "nets with route violations" $drc_nets]
 append text [format "%-40s %10d\n" "nets routed again" $rerouted]
 append text [format "%-40s %10s\n\n" "router violations" $violations]
 append text [timing_lines "End, extracted parasitics, flow constraints"]
