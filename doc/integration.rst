@@ -102,10 +102,11 @@ are those of release 1.1, as sign-off's frozen check holds them, so the
 abstract and the chip's floorplan need no change. The netlist, the
 parasitics, the timing models and the GDS are the ECO's own.
 
-The ECO is not signed off. In run r17 its detailed route had not converged
-(660 violations after nine passes) when work stopped, so these views were
-not built, and release 1.1's views in build/views/ are the ones to
-integrate.
+The ECO is not signed off. In run r17 its detailed route ended clean, but
+the routed top missed setup by 3,423.6 ps at SS on new nets that the
+global route had sent over the upper tiles, and its last repair crashed, so
+these views were not built, and release 1.1's views in build/views/ are
+the ones to integrate.
 
 3 Clocks and resets
 ===================

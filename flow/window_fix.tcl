@@ -87,8 +87,8 @@ foreach inst [$block getInsts] {
 # and are among the nets of the buffer.
 
 # Signal nets that the route stage's last violations name are routed again
-# too: in r17 its route kept two spacing violations to VSS through its last
-# ten passes.
+# too: in r17 its route kept one or two spacing violations to VSS for nine
+# passes before it cleared them.
 set drc_nets 0
 set file [open $reports_dir/7_2_window_drc.rpt]
 foreach line [split [read $file] "\n"] {

@@ -1,16 +1,18 @@
-===========================================================
-r17: mass window ECO with reused gates, spread cells and an
-incremental route
-===========================================================
+======================================================================
+r17: mass window ECO, reused gates, spread cells, incremental route
+======================================================================
 
 r17 ran the mass window ECO's stages again in r16's build folder (release
 1.1 as r16 rebuilt it from an empty folder at commit 843428b), after three
 changes to the ECO's stages that r16's route had asked for. The release's
 stages were not run again, since their inputs' content had not changed.
 The final run of the stages started at commit fe8710e with ``make
-window-route``; its cones and placement stages ran to their end, and its
-detailed route was still running when work stopped, so the ECO again has
-no final database and is not signed off.
+window-route``: its cones and placement stages ran, its detailed route
+ended with no violations after 28 passes, and its routed database read
+setup -3,423.6 ps at SS, from new nets that the global route had sent
+round over the upper tiles. The last repair, at commit fc763cc (which
+changes only that stage), crashed in its first setup move. So the ECO
+again has no final database and is not signed off.
 
 1 What changed since r16
 ========================
@@ -36,8 +38,7 @@ no final database and is not signed off.
   same session is not used: in a trial it did not read the design again
   and began from the first route's violations (8,976 at its start).
   The last repair (flow/window_fix.tcl) routes only the nets of the cells
-  that it adds or resizes, after a global route of the whole top for their
-  guides.
+  that it adds or resizes (section 5).
 
 2 Trials
 ========
@@ -54,7 +55,9 @@ released wires kept                 first route   (scratch copy of r16's 7_1 dat
 Reused gates, area limit only       73b804e       12,574, 3,688, 3,089, 2,009, 1,799;
 (920 cells)                                       stopped
 Reused gates, area and pin limits   fe8710e       13,401, 3,043, 2,495, 1,416, 1,172,
-(922 cells), r17                                  955, 799, 728, 660, see section 3
+(922 cells), r17                                  955, 799, 728, 660, 500, 291, 170,
+                                                  71, 45, 44, 44, 7, 7, 2, 2, 2, 1, 1,
+                                                  1, 1, 1, 1, 0
 ==================================  ============  ======================================
 
 For comparison, r16's route of every signal wire on its placement had
@@ -100,8 +103,15 @@ first route attempt                      stopped on
                                          (DRT-1231) about 5 minutes into its
                                          first pass, as in every trial
 cones and placement stage time           72 s and 379 s
-route passes                             about 5 to 9 minutes each, 12
-                                         threads, 21 GB
+route passes                             28, to no violations; 1 h 56 min of
+                                         routing, 2 h 0 min for the stage,
+                                         12 threads, 24 GB at its peak
+routed wire length, vias                 495,565 um, 569,717
+routed, extracted: setup at SS           -3,423.6 ps (TNS -160,092.0 ps),
+                                         u_regfile.mass_window[0] D
+routed, extracted: hold at FF            +3.9 ps
+new nets over 50 fF                      16, from 55 to 119 fF (the
+                                         release's largest net: 110 fF)
 =======================================  ==================================
 
 After seven passes (799 left) the violations lay in two places again: 394
@@ -112,22 +122,60 @@ under the lower left corner of tile 3. Most are shorts and end-of-line
 spacing on M2 to M4, among released and new nets alike; no net has more
 than 27.
 
-4 What was not done
+4 Why the routed top misses setup
+=================================
+
+The worst path runs from ``cal_write`` through three new gates and a wire
+buffer into ``u_regfile.mass_window[0]``/D, with 110.7 and 114.4 fF on its
+last two nets (87.4 fF on the output of ``cal_write``) and 3.2 ns of slew
+at the register. The register and the NAND2 two gates ahead of it sit near
+the merge (x 177, y 110 to 111 um), where the register's output has its
+loads, and the AO21 between them in the register file's pocket between the
+geometry SRAMs (x 124, y 97 um). The
+guides of the two nets between them reach from x 72 to 211 um and from y 77
+to 215 um, the die's top edge, on M1 to M7: the global route took them up
+through the upper tiles and back. It reported no overflow. The ECO's global
+route counts the released wires as obstacles: its M2 resource was 398,027
+against 602,972 in the release's own global route, and the strips above
+and below the SRAM columns, through which the release's own nets cross,
+had no room left in its view. 16 new nets came out over 50 fF.
+
+A global route of the whole top on the routed database routes nothing
+(``have_routes`` is already true; in a trial it took 3 s and printed
+nothing), so the stages' global route before the incremental one only
+opens it; the incremental route then routes the changed nets with the
+released wires as obstacles.
+
+5 The last repair
+=================
+
+window_fix.tcl (commit fc763cc) read the routed database and its
+extracted parasitics, found 973 setup endpoints (worst -3,423.6 ps) and
+crashed in its first move: signal 11 in grt::GlobalRouter::addDirtyNet,
+called from the global router's database callback on the swap of a cell's
+master (rsz SizeUpMove). No incremental global route was open in the
+script. Two changes of that stage ran in no route: its new nets' guides
+from an incremental global route opened after a whole-top one (a trial on
+the released top gave a new buffer's output net 3 guides, and none without
+the whole-top route), and the nets that the route stage's last violations
+name routed again (r17's route kept one or two spacing violations to VSS
+for nine passes before it cleared them).
+
+6 What was not done
 ===================
 
-- The route did not end: after the seventh pass it fell by about a tenth a
-  pass,
-  so the ECO's last repair, its hand-off views, its sign-off run with the
-  frozen check, its own scripts on the final database and the picture of
-  its final cells did not run; signoff/pending lists each. The four-state
-  runs of the patched RTL ran (``make signoff-step-window-four-state
+- The ECO's final database was not written (section 5), so its hand-off
+  views, its sign-off run with the frozen check, its own scripts on the
+  final database and the picture of its final cells did not run;
+  signoff/pending lists each. The four-state runs of the patched RTL ran
+  (``make signoff-step-window-four-state
   signoff-step-window-four-state-no-reset`` at commit fe8710e): FOUR STATE
   PASS after 550 cycles, and the run without reset failed as it must.
-- The next trials, in the order of their promise: a global route for the
-  ECO with a larger adjustment on M2 to M4, so that the new nets' guides
-  leave the strip under the SRAMs for the layers above them; no new cell
-  in the strip and in the band's edge rows under a tile's pins; and a
-  route budget of about two and a half hours for 30 passes.
+- The next trials: each MASS_WINDOW register placed with its input logic in
+  the register file, so that one net a bit crosses the SRAM columns
+  instead of two; guides on M5 to M7 over the SRAMs for the nets that must
+  cross; a check of every new net's guide box against its pins ahead of
+  the detailed route; and the crash above.
 - One ``make signoff`` from an empty build folder covering release 1.1 and
   the ECO did not run (r16's from empty covered release 1.1).
 - The picture in doc/figures/window_cells.png is of r17's placed database

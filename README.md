@@ -77,38 +77,45 @@ again (`SIGNOFF PASS` at both levels, 28 and 30 checks). The ECO's function
 checks pass (bench, coverage 100%, mutants 29 of 30 and 18 of 20, drawn
 from the changed modules; four-state on the patched RTL). In run r17
 (record in runs/r17_window_eco_route.rst) the ECO's stages ran again in
-r16's build folder at commit fe8710e: its placed and repaired database
-reads setup +7.8 ps at SS (the release's worst path) and hold -11.2 ps at FF
-on placement estimates, with 922 cells added against the goal of at most
-2,046. Its detailed route, of the 1,643 changed nets with every other wire
-kept, had 660 violations left after nine passes (13,401 after the first)
-and was still running when work stopped; r16's route of every wire on the
-earlier placement had 2,824 after four, and r17's after four had 1,416. So
-the ECO's database was not written, and none of its sign-off checks or own
-scripts on the final database ran; each stands in signoff/pending with
-that reason. Release 1.1 stays the signed-off release.
+r16's build folder, started at commit fe8710e: the placed and repaired
+database read setup +7.8 ps at SS (the release's worst path) and hold
+-11.2 ps at FF on placement estimates, with 922 cells added against the
+goal of at most 2,046, and the detailed route of the 1,643 changed nets,
+with every other wire of the release kept, ended clean after 28 passes
+(13,401 violations after the first, 0 after the last; 2 hours). But the
+routed and extracted database reads setup -3,423.6 ps at SS (hold +3.9 ps
+at FF): the global route gave new nets that cross the SRAM columns detours
+over the upper tiles. The two nets into `u_regfile.mass_window[0]`, from
+the register file's pocket between the geometry SRAMs to the register at
+the merge (pins at y 97 to 111 um), have guides up to the die's top edge
+(y 214.9 um), and 16 new nets came out at 55 to 119 fF, where the
+release's largest net has 110 fF. The last repair (flow/window_fix.tcl, commit fc763cc)
+then crashed in its first setup move (signal 11 in the global router's
+callback on a cell swap). So the ECO's final database was not written, and
+none of its sign-off checks or own scripts on the final database ran; each
+stands in signoff/pending with that reason. Release 1.1 stays the
+signed-off release.
 
 Open for release 1.2, in the order that the next work takes them:
 
-- The route. After seven passes of r17's route, 394 of its 799 violations
-  lay in the 7 um strip between the lower tiles and the geometry SRAMs
-  (x 110 to 140 um), through which the register file's new nets pass, and
-  402 under the lower left corner of tile 3 (x 220 to 240 um), at the top
-  of the merge's cones; from the seventh pass on they fell by about a tenth
-  a pass. The next trials: a larger global-route adjustment on M2 to M4 for
-  the ECO's nets, so that their guides leave the strip for the layers over
-  the SRAMs; no new cell in the strip or in the band's edge rows under a
-  tile; and a route budget of about two and a half hours.
-- Then the ECO's last repair (flow/window_fix.tcl, hold on the extracted
-  layout, only its own nets routed again), its hand-off views, its sign-off
-  run with the frozen check and its own scripts (scan shift through every
-  chain, flat timing, flop fanout, SLVT share, port register spread), none
-  of which has run on a final database. The last repair has never run to
-  its end.
-- Every route attempt so far first stopped on a released flop's scan
-  enable pin without an access point (DRT-1231, the same pin in each); the
-  route stage then starts again with that pin's net routed too, which costs
-  about 8 minutes.
+- The new nets that cross the SRAM columns. The ECO's global route counts
+  the released wires as obstacles (M2 resource 398,027 against the
+  release's 602,972), finds the strips above and below the SRAMs full, and
+  sends the crossing nets round over the tiles; it reports no overflow.
+  Next: place each MASS_WINDOW register with its input logic in the
+  register file, so that one net a bit crosses instead of two, and give the
+  crossing nets guides of their own on M5 to M7 over the SRAMs, then check
+  every new net's guide box against its pins before routing.
+- The last repair's crash (signal 11 in grt::GlobalRouter::addDirtyNet
+  from repair_timing's SizeUpMove, with no incremental global route open in
+  the script), and before it, in earlier trials, RSZ-0074 with one open.
+- Then the ECO's hand-off views, its sign-off run with the frozen check and
+  its own scripts (scan shift through every chain, flat timing, flop
+  fanout, SLVT share, port register spread), none of which has run on a
+  final database.
+- Every route attempt so far first stopped on the same released flop's scan
+  enable pin without an access point (DRT-1231); the route stage then
+  starts again with that pin's net routed too, which costs about 8 minutes.
 - One `make signoff` from an empty build folder that covers release 1.1 and
   the ECO together has not run.
 
@@ -156,9 +163,9 @@ scripts, the others from `signoff`.
 | Window ECO: scan places | no chain over 512, no new scan port | chains 64 to 74 hold 5,630 flops in 5,632 places (*flow*) | r17, fe8710e | met at placement; no shift simulation yet |
 | Window ECO: cells_added | at most 2,046 (twice the patch's 1,023 without reused gates) | 922 at placement (*flow*) | r17, fe8710e | figure at placement; not signed off |
 | Window ECO: cells_moved | 0 | 0 released cells moved; 1 resized by the repair and given its master back (*flow*); the frozen check's six keeps passed on an earlier placement (trial on r15) | r17, fe8710e | not signed off |
-| Window ECO: setup and hold | slack >= 0 | setup +7.8 ps at SS, hold -11.2 ps at FF on placement estimates (*flow*) | r17, fe8710e | open |
+| Window ECO: setup and hold | slack >= 0 | placed: setup +7.8 ps at SS, hold -11.2 ps at FF (estimates); routed and extracted: setup -3,423.6 ps, hold +3.9 ps (*flow*) | r17, fe8710e | open: detoured nets |
 | Window ECO: four-state | the four-state run passes | FOUR STATE PASS after 550 cycles (patched RTL) | r17, fe8710e | met |
-| Window ECO: routing | no violations | 660 after nine passes of the detailed route, still running | r17, fe8710e | open |
+| Window ECO: routing | no violations | 0 router violations after 28 passes (13,401 after the first), 1,643 nets routed again (*flow*) | r17, fe8710e | met before the last repair; not signed off |
 | Window ECO: sign-off | SIGNOFF PASS | not run: no final database | r17 | open (signoff/pending) |
 
 The power figures are sign-off's, on the workload of the testbench, and the
