@@ -35,9 +35,9 @@ export WINDOW_CHAIN_INPUTS    = scan_in[64] scan_in[65] scan_in[66] scan_in[67] 
 export FINAL_STAGE            = 7_window
 export VIEW_SOURCE            = $(FINAL_STAGE)
 
-# The release's route ended its violations in 10 passes. The ECO's trial
-# routes had 1,400 left after 9, so the route stops at 30 passes.
-export WINDOW_ROUTE_PASSES    = 30
+# The release's route ended its violations in 10 passes; the ECO's route in
+# r17 took 28 (2 hours), so the route stops at 40 passes.
+export WINDOW_ROUTE_PASSES    = 40
 
 # Each new cell takes the bin of WINDOW_BIN um nearest its pins' centre in
 # which the cells take at most WINDOW_BIN_DENSITY of the row area and
