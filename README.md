@@ -264,9 +264,10 @@ sign-off command: only its SIGNOFF PASS at both levels signs the design off.
 CI (`bash .ci/run`) runs 14 steps since the window ECO added its function
 step (the patched model's tests, and lock, design, bench, coverage and
 mutants of signoff/p0f_top-window.toml). It passed all 14 on clean clones
-of commit cb3bab2 (1,107 s) and 8fb305e (1,060 s), with an empty HOME; the
-later commits change only the window ECO's stage scripts and documents,
-which CI does not run.
+of commit cb3bab2 (1,107 s), 8fb305e (1,060 s), fc763cc (1,412 s, beside
+other work) and c7487cd (1,280 s), with an empty HOME; the later commits
+change only the window ECO's stage settings and documents, which CI does
+not run.
 
 build/ is a link to a folder under /var/cache on the development machines and
 a plain folder elsewhere. Every stage reruns when the content of its inputs
