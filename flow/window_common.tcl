@@ -182,9 +182,12 @@ proc legalize_new_cells {} {
   global_connect
 }
 
-# A global route of the whole top, with the shelf and layer adjustments of
-# the top's global route stage. Returns the shelf's obstruction, which the
-# caller removes before the database is written.
+# A global route of the whole top, with the shelf of the top's global route
+# stage and the layer adjustments of LAYER_ADJUSTMENTS (none for the ECO,
+# see eco/window/config.mk). On a routed database it routes nothing, since
+# every net has its wires, but an incremental route opened after it routes
+# the changed nets around the released wires. Returns the shelf's
+# obstruction, which the caller removes before the database is written.
 proc route_whole_top {} {
   set shelf [open_routing_shelf]
   foreach {layer adjustment} [env_list LAYER_ADJUSTMENTS] {

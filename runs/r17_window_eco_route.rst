@@ -171,11 +171,20 @@ for nine passes before it cleared them).
   (``make signoff-step-window-four-state
   signoff-step-window-four-state-no-reset`` at commit fe8710e): FOUR STATE
   PASS after 550 cycles, and the run without reset failed as it must.
-- The next trials: each MASS_WINDOW register placed with its input logic in
-  the register file, so that one net a bit crosses the SRAM columns
-  instead of two; guides on M5 to M7 over the SRAMs for the nets that must
-  cross; a check of every new net's guide box against its pins ahead of
-  the detailed route; and the crash above.
+- A trial after r17, at global route only: the placement stage run again
+  with no layer adjustment (``LAYER_ADJUSTMENTS`` of 0 on M2 to M7, in a
+  scratch folder, at commit 15748dc, on r15's released top, which r16
+  reproduces, and r17's cones) gave the same placement (the same list of
+  changes and the same frozen table), and its incremental route kept the two nets into
+  ``u_regfile.mass_window[0]`` between their pins (guides within x 124 to
+  177 um, y 86 to 130 um) and took 45,615 um for the changed nets, against
+  69,112 um with 0.10. The ECO's settings now take no adjustment. No
+  detailed route has run with it.
+- The next trials: the detailed route and the last repair with that
+  setting; a check of every new net's guide box against its pins ahead of
+  the detailed route; each MASS_WINDOW register placed with its input logic
+  in the register file, so that one net a bit crosses the SRAM columns
+  instead of two; and the crash above.
 - One ``make signoff`` from an empty build folder covering release 1.1 and
   the ECO did not run (r16's from empty covered release 1.1).
 - The picture in doc/figures/window_cells.png is of r17's placed database

@@ -49,6 +49,17 @@ export WINDOW_BIN_DENSITY     = 0.70
 export WINDOW_BIN_PINS        = 18
 export WINDOW_BIN_REACH       = 12
 
+# The ECO's global route counts the released wires as obstacles, so it
+# takes no layer adjustment on top (the top's stages take 0.10). With 0.10,
+# r17's incremental route sent new nets that cross the SRAM columns over the
+# upper tiles to the die's top edge (69,112 um for the 1,642 changed nets),
+# and the routed top read setup -3,423.6 ps. With none, on the same
+# placement, the two nets into mass_window[0] kept their guides between
+# their pins (x 124 to 177 um, y 86 to 130 um; before: up to y 214.9 um),
+# and the changed nets took 45,615 um. This was judged at global route
+# only: no detailed route has run with it.
+export LAYER_ADJUSTMENTS      = M2 0 M3 0 M4 0 M5 0 M6 0 M7 0
+
 # Times that the route starts again after a pin without an access point
 export WINDOW_ROUTE_RETRIES   = 6
 

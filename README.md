@@ -100,12 +100,15 @@ Open for release 1.2, in the order that the next work takes them:
 
 - The new nets that cross the SRAM columns. The ECO's global route counts
   the released wires as obstacles (M2 resource 398,027 against the
-  release's 602,972), finds the strips above and below the SRAMs full, and
-  sends the crossing nets round over the tiles; it reports no overflow.
-  Next: place each MASS_WINDOW register with its input logic in the
-  register file, so that one net a bit crosses instead of two, and give the
-  crossing nets guides of their own on M5 to M7 over the SRAMs, then check
-  every new net's guide box against its pins before routing.
+  release's 602,972), and with the top's layer adjustment of 0.10 on top it
+  found the strips above and below the SRAM columns full and sent the
+  crossing nets round over the tiles, with no overflow reported. With no
+  adjustment, now the ECO's setting (eco/window/config.mk), the same
+  placement's incremental route kept the two nets into
+  `u_regfile.mass_window[0]` between their pins, and the changed nets took
+  45,615 um of global route in place of 69,112 um. That was judged at
+  global route only; the detailed route, the extraction and the last repair
+  have not run with it.
 - The last repair's crash (signal 11 in grt::GlobalRouter::addDirtyNet
   from repair_timing's SizeUpMove, with no incremental global route open in
   the script), and before it, in earlier trials, RSZ-0074 with one open.
