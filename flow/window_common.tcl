@@ -69,6 +69,11 @@ proc signal_pins {master} {
   return $count
 }
 
+# The {area pins} of a bin in a dictionary of bin_areas, {0 0} if it has none
+proc bin_totals {areas bin} {
+  return [expr {[dict exists $areas $bin] ? [dict get $areas $bin] : {0 0}}]
+}
+
 # Cell area, in square database units, and signal pins by bin, of the given
 # cells in the band, the tiles and SRAMs aside, as a dictionary of
 # {area pins} by bin
@@ -85,7 +90,7 @@ proc bin_areas {insts} {
       continue
     }
     set bin [bin_of [expr {([$box xMin] + [$box xMax]) / 2}] $y]
-    lassign [expr {[dict exists $areas $bin] ? [dict get $areas $bin] : {0 0}}] area pins
+    lassign [bin_totals $areas $bin] area pins
     dict set areas $bin [list [expr {$area + [$box getDX] * [$box getDY]}] \
                               [expr {$pins + [signal_pins [$inst getMaster]]}]]
   }
@@ -104,7 +109,7 @@ proc spread_cells {insts wanted placeable released} {
   set room [dict create]
   dict for {bin total} $placeable {
     lassign $total area
-    lassign [expr {[dict exists $released $bin] ? [dict get $released $bin] : {0 0}}] used pins
+    lassign [bin_totals $released $bin] used pins
     dict set room $bin [list [expr {$::env(WINDOW_BIN_DENSITY) * $area - $used}] \
       [expr {$::env(WINDOW_BIN_PINS) * $area / double($units * $units) - $pins}]]
   }
