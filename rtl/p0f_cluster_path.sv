@@ -70,9 +70,12 @@ module p0f_cluster_path
   // Buffer pointers
   // ---------------------------------------------------------------------------
   // read_ptr_q runs ahead of commit_ptr_q by the reads in flight. A word
-  // that comes back when its maps are not complete, or when the matcher
-  // cannot take it, is dropped with every read behind it, and read_ptr_q
-  // returns to commit_ptr_q.
+  // that comes back when its maps are not complete is dropped with every
+  // read behind it, and read_ptr_q returns to commit_ptr_q. While the
+  // matcher cannot take a word whose maps are complete, the reads in flight
+  // stall where they are: drain_data_q keeps its word, and the SRAM, which
+  // is neither read nor written meanwhile, keeps the next one on its
+  // outputs, so a wait of the matcher costs the drain that wait alone.
   logic [ADDR_BITS:0]   write_ptr_q;
   logic [ADDR_BITS:0]   read_ptr_q;
   logic [ADDR_BITS:0]   commit_ptr_q;
@@ -84,6 +87,7 @@ module p0f_cluster_path
   logic drain_hold;
   logic issue;
   logic squash;
+  logic stall;
   logic deliver_drain;
   logic bypass_ok;
   logic bypass;
@@ -93,7 +97,8 @@ module p0f_cluster_path
   assign buffer_full   = write_ptr_q == {!commit_ptr_q[ADDR_BITS], commit_ptr_q[ADDR_BITS-1:0]};
   assign drain_hold    = !buffer_empty && maps_ready;
   assign deliver_drain = drain_valid_q && maps_ready && match_ready;
-  assign squash        = drain_valid_q && !(maps_ready && match_ready);
+  assign squash        = drain_valid_q && !maps_ready;
+  assign stall         = drain_valid_q && maps_ready && !match_ready;
   assign issue         = drain_hold && match_ready && !squash && read_ptr_q != write_ptr_q;
 
   assign bypass_ok     = buffer_empty && maps_ready && match_ready;
@@ -121,8 +126,10 @@ module p0f_cluster_path
       if (deliver_drain) begin
         commit_ptr_q <= commit_ptr_q + 1'b1;
       end
-      read_valid_q  <= issue;
-      drain_valid_q <= read_valid_q && !squash;
+      if (!stall) begin
+        read_valid_q  <= issue;
+        drain_valid_q <= read_valid_q && !squash;
+      end
       if (word_valid && word_data[CLUS_LAST]) begin
         deliver_event_q <= deliver_event_q + 2'd1;
       end
@@ -161,7 +168,9 @@ module p0f_cluster_path
   );
 
   always_ff @(posedge clk) begin
-    drain_data_q <= buffer_read_data[CLUS_BITS-1:CLUS_EMPTY];
+    if (!stall) begin
+      drain_data_q <= buffer_read_data[CLUS_BITS-1:CLUS_EMPTY];
+    end
   end
 
   // The spare field is neither stored nor read back.
