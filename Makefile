@@ -193,7 +193,6 @@ signoff: signoff-build
 signoff-build:
 	$(MAKE) --no-print-directory tile-finish tile-spef tile-views tile-handoff
 	$(MAKE) --no-print-directory top-finish top-spef top-views top-handoff
-	$(MAKE) --no-print-directory window-handoff
 
 # The checks on the databases as they stand. They run one at a time, in
 # order, since several start make in the same build folder and the top's
@@ -398,4 +397,3 @@ clean-top:
 	rm -rf build/top build/tile/views
 
 include flow/ci.mk
-include flow/window.mk

@@ -4,7 +4,7 @@
 
 SIGNOFF_CORES ?= 8
 
-.PHONY: model-test ci-top-function ci-tile-function ci-window-function ci-tile-early \
+.PHONY: model-test ci-top-function ci-tile-function ci-tile-early \
         ci-pair-latency ci-scan-shift ci-top-scan-shift ci-top-scan-shift-good \
         ci-top-scan-shift-swap ci-four-state
 
@@ -24,12 +24,6 @@ ci-top-function:
 ci-tile-function:
 	signoff run signoff/p0f_tile.toml --only lock,design,bench,coverage,mutants \
 	  --out build/signoff/ci-tile-function -j $(SIGNOFF_CORES)
-
-# The mass window ECO's patched sources: its model's tests and its bench
-ci-window-function: window-sources
-	python3 -m unittest discover -s $(WINDOW_SRC)/model
-	signoff run signoff/p0f_top-window.toml --only lock,design,bench,coverage,mutants \
-	  --out build/signoff/ci-window-function -j $(SIGNOFF_CORES)
 
 # ----------------------------------------------------------------------------
 # Early constraint and tap checks
