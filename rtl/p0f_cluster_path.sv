@@ -73,9 +73,9 @@ module p0f_cluster_path
   // that comes back when its maps are not complete is dropped with every
   // read behind it, and read_ptr_q returns to commit_ptr_q. While the
   // matcher cannot take a word whose maps are complete, the reads in flight
-  // stall where they are: drain_data_q keeps its word, and the SRAM, which
-  // is neither read nor written meanwhile, keeps the next one on its
-  // outputs, so a wait of the matcher costs the drain that wait alone.
+  // stall instead, so that a wait costs the drain that wait alone. The
+  // macro's output is not held after an idle cycle, so a read in flight
+  // reads its word again in every stalled cycle.
   logic [ADDR_BITS:0]   write_ptr_q;
   logic [ADDR_BITS:0]   read_ptr_q;
   logic [ADDR_BITS:0]   commit_ptr_q;
@@ -88,6 +88,7 @@ module p0f_cluster_path
   logic issue;
   logic squash;
   logic stall;
+  logic reread;
   logic deliver_drain;
   logic bypass_ok;
   logic bypass;
@@ -99,6 +100,7 @@ module p0f_cluster_path
   assign deliver_drain = drain_valid_q && maps_ready && match_ready;
   assign squash        = drain_valid_q && !maps_ready;
   assign stall         = drain_valid_q && maps_ready && !match_ready;
+  assign reread        = stall && read_valid_q;
   assign issue         = drain_hold && match_ready && !squash && read_ptr_q != write_ptr_q;
 
   assign bypass_ok     = buffer_empty && maps_ready && match_ready;
@@ -148,7 +150,7 @@ module p0f_cluster_path
 
   always_ff @(posedge clk) begin
     if (reset_low_cycles == 8 && rst_n) begin
-      assert (!(write && issue))
+      assert (!(write && (issue || reread)))
         else $error("cluster buffer read and write in one cycle");
     end
   end
@@ -157,12 +159,23 @@ module p0f_cluster_path
   // Cluster buffer
   // ---------------------------------------------------------------------------
   logic [CLUS_BITS-1:0] buffer_read_data;
+  logic [ADDR_BITS-1:0] buffer_address;
+
+  always_comb begin
+    if (write) begin
+      buffer_address = write_ptr_q[ADDR_BITS-1:0];
+    end else if (reread) begin
+      buffer_address = read_ptr_q[ADDR_BITS-1:0] - 1'b1;
+    end else begin
+      buffer_address = read_ptr_q[ADDR_BITS-1:0];
+    end
+  end
 
   p0f_sram_128x64 u_clus_buf (
     .clk        (clk),
-    .enable     (write || issue),
+    .enable     (write || issue || reread),
     .write      (write),
-    .address    (write ? write_ptr_q[ADDR_BITS-1:0] : read_ptr_q[ADDR_BITS-1:0]),
+    .address    (buffer_address),
     .write_data ({held_data, {CLUS_EMPTY{1'b0}}}),
     .read_data  (buffer_read_data)
   );
