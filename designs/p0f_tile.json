@@ -68,7 +68,7 @@
       "+test=run_stop +seed=8",
       "+test=axi +seed=9",
       "+test=stalls +seed=10",
-      "+test=boundaries +seed=11",
+      "+test=boundaries +seed=11 +then=backlog",
       "+test=pairs +seed=12"
     ]
   },

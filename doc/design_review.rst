@@ -8,8 +8,8 @@ Irenax-P0F design review
 The plan was reviewed by readers who had no part in it and who were given only
 the requirements and the plan. They worked concrete cases through it and
 reported only faults that they could show. A second reading of the plan added
-two cases (S1 and S2), and the builds of both levels found three more (B1 to
-B3). The following table gives each failing case, its severity, the fix or the
+two cases (S1 and S2), the builds of both levels found three more (B1 to
+B3), and a bench run with every input backlogged found B4. The following table gives each failing case, its severity, the fix or the
 reason for none, and the test or run that covers it. Bench runs are named by
 their plusargs.
 
@@ -176,6 +176,22 @@ their plusargs.
        4.97 ns that sign-off leaves, with its hold check at the launch edge.
      - ``slack`` check of both sign-off runs in mode shift at SS, TT and FF
        (r13: +3.204 ns at the tile, +3.611 ns at the top, at SS).
+   * - B4
+     - Every input valid in every cycle, events of 16, 16, 16, 16, 1, 0, 1,
+       0, 15, 15, 16, 16, 16 and 16 clusters. Event 10 drains from the
+       cluster buffer while the matcher waits one cycle for an event buffer,
+       and the drain dropped its two reads in flight and read them again, so
+       the wait cost three cycles and event 10 came 17 cycles after event 9.
+       Over 2,400 events of 0, 1, 2, 15 or 16 clusters the interval was
+       16.08 cycles, and the strip inputs were held.
+     - high
+     - Words read ahead are dropped only when their event's maps are not
+       complete. While the matcher waits they are held, and a read in
+       flight is read again in every such cycle (specification, section
+       5.1).
+     - Bench run ``test=boundaries,seed=11,then=backlog``, which checks every
+       gap of the sequence and measures the interval and the strip holds
+       over 2,400 events.
 
 2 Mass window ECO
 =================

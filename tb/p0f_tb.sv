@@ -30,9 +30,9 @@ module p0f_tb;
   localparam int          STREAM_Y       = 1;
   localparam int          STREAM_C       = 2;
 
-  localparam int          MAX_BEATS      = 8192;
-  localparam int          MAX_WORDS      = 8192;
-  localparam int          MAX_EVENTS     = 2048;
+  localparam int          MAX_BEATS      = 40960;
+  localparam int          MAX_WORDS      = 40960;
+  localparam int          MAX_EVENTS     = 4096;
   localparam int          MAX_TRIGGERS   = 4096;
   localparam int          META_WORDS     = 17;
 
@@ -273,6 +273,9 @@ module p0f_tb;
   int           x_position     = 0;
   int           x_events_seen  = 0;
   int           first_beat_cycle [MAX_EVENTS];
+  int           strip_x_held   = 0;
+  int           strip_y_held   = 0;
+  int           trigger_cycle  [MAX_TRIGGERS];
 
   // ==========================================================================
   // Small helpers
@@ -423,6 +426,7 @@ module p0f_tb;
           fail($sformatf("trigger word %0d after rst_n differs from the model",
                          received_count - reset_base));
         end
+        trigger_cycle[received_count] = cycle;
         received_count = received_count + 1;
         last_activity  = cycle;
       end else if (trig_word !== '0) begin
@@ -441,6 +445,14 @@ module p0f_tb;
     end
     if ((strip_y_valid && strip_y_ready) || (clus_valid && clus_ready)) begin
       last_activity = cycle;
+    end
+
+    // Strip beats offered and refused
+    if (strip_x_valid && !strip_x_ready) begin
+      strip_x_held = strip_x_held + 1;
+    end
+    if (strip_y_valid && !strip_y_ready) begin
+      strip_y_held = strip_y_held + 1;
     end
 
     // Reset tracking
@@ -1384,6 +1396,280 @@ module p0f_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Sustained backlog
+  // --------------------------------------------------------------------------
+
+  // Records of the event being generated
+  int           record_x       [NUM_PHOTONS];
+  int           record_y       [NUM_PHOTONS];
+  int           record_energy  [NUM_PHOTONS];
+
+  function automatic int calibrated(input logic [15:0] energy, input logic [31:0] gain_word);
+    logic [31:0] product;
+    product = energy > gain_word[15:0] ? 32'(energy - gain_word[15:0]) * 32'(gain_word[31:16]) : '0;
+    return product[31:12] > 20'hFFFF ? 32'hFFFF : int'(product[31:12]);
+  endfunction
+
+  function automatic int floor_root(input longint value);
+    longint root;
+    longint trial;
+    root = 0;
+    for (int b = 15; b >= 0; b--) begin
+      trial = root + (longint'(1) << b);
+      if (trial * trial <= value) begin
+        root = trial;
+      end
+    end
+    return int'(root);
+  endfunction
+
+  function automatic int pair_mass(input int first, input int second);
+    longint dx;
+    longint dy;
+    longint r2t;
+    longint eet;
+    dx  = longint'(record_x[first]) - longint'(record_x[second]);
+    dy  = longint'(record_y[first]) - longint'(record_y[second]);
+    r2t = (dx * dx + dy * dy) >> 9;
+    eet = (longint'(record_energy[first]) * longint'(record_energy[second])) >> 8;
+    return floor_root((r2t * eet) >> 16);
+  endfunction
+
+  // Best four of every pair in pair order, so that an equal distance keeps
+  // the lower pair number
+  function automatic logic [127:0] peak_event_word(input int number, input int photons);
+    logic [127:0] word;
+    int           reference;
+    int           mass;
+    int           distance;
+    int           position;
+    int           kept;
+    int           best_mass     [LIST_ENTRIES];
+    int           best_distance [LIST_ENTRIES];
+    int           best_first    [LIST_ENTRIES];
+    int           best_second   [LIST_ENTRIES];
+
+    reference = int'(mass_ref_value[15:0]);
+    kept      = 0;
+    for (int i = 0; i < photons; i++) begin
+      for (int j = i + 1; j < photons; j++) begin
+        mass     = pair_mass(i, j);
+        distance = mass > reference ? mass - reference : reference - mass;
+        position = kept;
+        while (position > 0 && distance < best_distance[position - 1]) begin
+          position = position - 1;
+        end
+        if (position < LIST_ENTRIES) begin
+          for (int k = LIST_ENTRIES - 1; k > position; k--) begin
+            best_mass[k]     = best_mass[k - 1];
+            best_distance[k] = best_distance[k - 1];
+            best_first[k]    = best_first[k - 1];
+            best_second[k]   = best_second[k - 1];
+          end
+          best_mass[position]     = mass;
+          best_distance[position] = distance;
+          best_first[position]    = i;
+          best_second[position]   = j;
+          kept = kept < LIST_ENTRIES ? kept + 1 : kept;
+        end
+      end
+    end
+
+    word          = '0;
+    word[127:112] = 16'(number);
+    word[111:107] = 5'(photons);
+    word[106:104] = 3'(kept);
+    for (int k = 0; k < kept; k++) begin
+      word[25*k +: 25] = {1'b1, 4'(best_first[k]), 4'(best_second[k]), 16'(best_mass[k])};
+    end
+    return word;
+  endfunction
+
+  // Amplitude 500 on the even strips that a pattern's bits name, so that
+  // every marked strip is a peak whatever the others hold
+  task automatic prepare_peak_segment();
+    $readmemh("tests/cases/calibration/sram.hex", sram_file);
+    threshold_value = 32'h0064_0064;
+    window_value    = 32'h0;
+    mass_ref_value  = 32'h0;
+    for (int pattern = 0; pattern < 256; pattern++) begin
+      patterns[pattern] = '0;
+      for (int s = 0; s < 8; s++) begin
+        if (pattern[s]) begin
+          patterns[pattern][20*s +: AMP_BITS] = 10'd500;
+        end
+      end
+    end
+  endtask
+
+  // Each cluster sits on a peak of both planes and becomes a record
+  task automatic add_peak_event(input int clusters);
+    int           number;
+    int           strip_x;
+    int           strip_y;
+    int           channel;
+    logic [15:0]  energy;
+    logic [63:0]  word;
+    logic [255:0] peaks_x;
+    logic [255:0] peaks_y;
+    logic [7:0]   pattern_x;
+    logic [7:0]   pattern_y;
+
+    if (clusters > NUM_PHOTONS || expected_count >= MAX_TRIGGERS) begin
+      fail("generated event does not fit the bench");
+    end
+    number  = expected_count - reset_base;
+    peaks_x = '0;
+    peaks_y = '0;
+
+    for (int c = 0; c < clusters; c++) begin
+      strip_x          = 2 * random_between(0, STRIPS / 2 - 1);
+      strip_y          = 2 * random_between(0, STRIPS / 2 - 1);
+      channel          = random_between(0, 511);
+      energy           = 16'(random_between(0, 32767));
+      peaks_x[strip_x] = 1'b1;
+      peaks_y[strip_y] = 1'b1;
+      record_x[c]      = int'($signed(sram_file[strip_x][15:0]));
+      record_y[c]      = int'($signed(sram_file[256 + strip_y][15:0]));
+      record_energy[c] = calibrated(energy, sram_file[512 + channel]);
+
+      word                                  = '0;
+      word[CLUS_CHANNEL_HI:CLUS_CHANNEL_LO] = 9'(channel);
+      word[CLUS_ENERGY_HI:CLUS_ENERGY_LO]   = energy;
+      word[CLUS_X_HI:CLUS_X_LO]             = 8'(strip_x);
+      word[CLUS_Y_HI:CLUS_Y_LO]             = 8'(strip_y);
+      word[CLUS_EVENT_HI:CLUS_EVENT_LO]     = 8'(number);
+      word[CLUS_LAST]                       = c == clusters - 1;
+      add_cluster(word);
+    end
+    if (clusters == 0) begin
+      word                              = '0;
+      word[CLUS_EVENT_HI:CLUS_EVENT_LO] = 8'(number);
+      word[CLUS_LAST]                   = 1'b1;
+      word[CLUS_EMPTY]                  = 1'b1;
+      add_cluster(word);
+    end
+
+    for (int beat = 0; beat < BEATS; beat++) begin
+      for (int s = 0; s < 8; s++) begin
+        pattern_x[s] = peaks_x[16*beat + 2*s];
+        pattern_y[s] = peaks_y[16*beat + 2*s];
+      end
+      add_beat(STREAM_X, {beat == BEATS - 1, pattern_x});
+      add_beat(STREAM_Y, {beat == BEATS - 1, pattern_y});
+    end
+
+    expected[expected_count] = peak_event_word(number, clusters);
+    expected_count = expected_count + 1;
+  endtask
+
+  // Sources without gaps, so every input is valid in every cycle
+  task automatic start_peak_segment();
+    u_source_x.count = stream_total[STREAM_X];
+    u_source_y.count = stream_total[STREAM_Y];
+    u_source_c.count = stream_total[STREAM_C];
+    start_segment(0);
+  endtask
+
+  // Timing misses are collected and reported at the end, so that one run
+  // shows the burst gaps and the long-run interval together.
+  task automatic test_backlog();
+    localparam int INTERVAL = 16;
+    int    bursts [14] = '{16, 16, 16, 16, 1, 0, 1, 0, 15, 15, 16, 16, 16, 16};
+    int    sizes  [5]  = '{0, 1, 2, 15, 16};
+    int    misses;
+    int    events;
+    int    from;
+    int    gap;
+    int    largest;
+    int    smallest;
+    int    held_x;
+    int    held_y;
+    real   interval;
+    string figure;
+
+    // The watchdog counts from time 0, and this test can follow another
+    watchdog_cycles = cycle + 120000;
+    misses          = 0;
+
+    // Bursts through the cluster buffer. The sequence opens with full events,
+    // which the broadcaster paces from event 0, so every gap is checked.
+    power_on();
+    prepare_peak_segment();
+    foreach (bursts[n]) begin
+      add_peak_event(bursts[n]);
+    end
+    start_peak_segment();
+    wait_triggers();
+    for (int n = 1; n < $size(bursts); n++) begin
+      gap = trigger_cycle[reset_base + n] - trigger_cycle[reset_base + n - 1];
+      $display("burst sequence: event %0d (%0d clusters) %0d cycles after event %0d", n,
+               bursts[n], gap, n - 1);
+      if (gap != INTERVAL) begin
+        $display("  miss: event %0d came %0d cycles after event %0d, not %0d", n, gap, n - 1,
+                 INTERVAL);
+        misses = misses + 1;
+      end
+    end
+    stop_and_check();
+
+    // Long run of event sizes at both ends of the range
+    power_on();
+    prepare_peak_segment();
+
+    // Reseeded so that the draw is the same alone or after another test
+    void'($urandom(seed));
+    for (int n = 0; n < 2400; n++) begin
+      add_peak_event(sizes[random_between(0, 4)]);
+    end
+    start_peak_segment();
+
+    // Holds counted once both planes have taken a beat
+    while (accepted(STREAM_X) == 0 || accepted(STREAM_Y) == 0) begin
+      clk_wait(1);
+    end
+    held_x = strip_x_held;
+    held_y = strip_y_held;
+    wait_triggers();
+    held_x = strip_x_held - held_x;
+    held_y = strip_y_held - held_y;
+
+    // An event without clusters that opens the run ends as soon as its maps
+    // do, ahead of the broadcaster's pace, so the interval is taken from the
+    // ninth trigger word to the last.
+    events   = expected_count - reset_base;
+    from     = 8;
+    largest  = 0;
+    smallest = 32'h7FFF_FFFF;
+    for (int n = from + 1; n < events; n++) begin
+      gap      = trigger_cycle[reset_base + n] - trigger_cycle[reset_base + n - 1];
+      largest  = gap > largest ? gap : largest;
+      smallest = gap < smallest ? gap : smallest;
+    end
+    interval = real'(trigger_cycle[reset_base + events - 1] - trigger_cycle[reset_base + from])
+               / real'(events - 1 - from);
+    figure   = $sformatf("%0.2f", interval);
+    $display("FIGURE event_interval_cycles %s", figure);
+    $display("long run: %0d events, %0.4f cycles per event, gaps %0d to %0d cycles", events,
+             interval, smallest, largest);
+    $display("long run: strip X held %0d cycles, strip Y held %0d cycles", held_x, held_y);
+    if (interval > real'(INTERVAL) || largest > INTERVAL || smallest < INTERVAL) begin
+      $display("  miss: long-run interval %0.4f cycles, gaps %0d to %0d", interval, smallest,
+               largest);
+      misses = misses + 1;
+    end
+    if (held_x != 0 || held_y != 0) begin
+      $display("  miss: strip input held under a sustained load");
+      misses = misses + 1;
+    end
+    stop_and_check();
+
+    if (misses != 0) begin
+      fail($sformatf("%0d event interval misses under a backlog", misses));
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
   // AXI4-Lite
   // --------------------------------------------------------------------------
 
@@ -1613,6 +1899,7 @@ module p0f_tb;
                          power_on();
                          run_segments('{"one_tile", "products", "roots"}, 10);
                        end
+      "backlog":       test_backlog();
       "stalls":        test_stalls();
       "rst_alone":     test_rst_alone();
       "axi_rst_alone": test_axi_rst_alone();
@@ -1621,6 +1908,14 @@ module p0f_tb;
       "axi":           test_axi();
       default:         fail({"unknown test ", test_name});
     endcase
+
+    // A second test in the same run
+    if ($value$plusargs("then=%s", test_name)) begin
+      case (test_name)
+        "backlog": test_backlog();
+        default:   fail({"unknown test ", test_name});
+      endcase
+    end
 
     if (received_count != expected_count) begin
       fail($sformatf("%0d of %0d trigger words received", received_count, expected_count));
