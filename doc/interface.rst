@@ -123,10 +123,14 @@ RO       read only
 
 Counters wrap at 65,536 and are cleared only by ``rst_n``. The sticky
 STATUS bits are set by the events named in the specification, sections 4.2,
-5.3 and 5.4. ``STATUS.drained`` is the condition of the specification,
-section 9, registered. It is 0 in reset and becomes 1 a few cycles after
-``rst_n`` is released, because ``run`` is then 0 and the datapath is empty, so
-STATUS reads 0x00000001 once the block has settled.
+5.3 and 5.4. Every counter and sticky bit has recorded an event's errors
+before the event's trigger word leaves, and EVENT_COUNT counts a trigger word
+from the cycle after its ``trig_valid``. ``STATUS.drained`` is the condition
+of the specification, section 9, registered. It is 0 in reset and becomes 1 a
+few cycles after ``rst_n`` is released, because ``run`` is then 0 and the
+datapath is empty, so STATUS reads 0x00000001 once the block has settled.
+Unless a case of section 2.3 gives SLVERR, a write to STATUS completes with
+OKAY, also with bit 0 set, and leaves bit 0 unchanged.
 
 Release 1.1 has no MASS_WINDOW. The window ECO adds it as a CFG register that
 holds the mass window w of the Irenax-P0F specification, section 8.1, and a
@@ -173,6 +177,13 @@ read or write of an SRAM window while ``STATUS.drained`` is 0   SLVERR
 any access while the compute domain is in reset                 SLVERR
 ==============================================================  =============
 
+For the end of a compute-domain reset, an access is counted at the later of
+its last request handshake (AR, or the later of AW and W) and the response
+handshake of the access before it. With R the first ``clk`` edge at which
+``rst_n`` is sampled high (Irenax-P0F specification, section 2.2), an access
+counted at ``clk`` edge R+2 or earlier in the reset completes with SLVERR, and
+one counted at R+3 or later is served.
+
 In release 1.1 offset 0x014 is not in the map, so every access there completes
 with SLVERR. With the window ECO it holds MASS_WINDOW and answers OKAY under
 the rules above, and 0x018 and 0x01C remain outside the map.
@@ -188,7 +199,13 @@ Case                                              Outcome
 ================================================  =============================
 AXI4-Lite read and write wait together            the write is served first,
                                                   and the read returns the new
-                                                  value
+                                                  value. A write counts as
+                                                  waiting once its address and
+                                                  its data have both been
+                                                  taken, and when the engine
+                                                  takes up its next access, a
+                                                  waiting write goes before a
+                                                  waiting read.
 AXI4-Lite write address and data in different     the write waits for both,
 cycles                                            in either order
 run cleared in mid-event                          every input finishes the

@@ -32,7 +32,8 @@ Step   Unit                    Result
 =====  ======================  ==============================================
 
 The photon count per event is ``NUM_PHOTONS`` (package ``p0f_pkg``), planned
-at 16 with an accepted range of 12 to 16. The event interval is
+at 16 with an accepted range of 12 to 16. The delivered build sets
+``NUM_PHOTONS`` to 16. The event interval is
 max(16, N, ceil(N(N-1)/16)) cycles, because each plane takes 16 beats per
 event and each tile evaluates ceil(N(N-1)/16) pair slots. At N = 16 the
 interval is 16 cycles (66.4 million events per second), and each of the eight
@@ -205,7 +206,8 @@ Bits       Field    Meaning
 
 An event with clusters sends one word per cluster, with ``last`` set on the
 final word and ``empty`` clear. An event without clusters sends exactly one word
-with both ``empty`` and ``last`` set, and its other fields are ignored.
+with both ``empty`` and ``last`` set, and its other fields, except ``event``,
+are ignored.
 
 3.3 SRAM words
 --------------
@@ -306,17 +308,21 @@ interval for every cluster count from 0 to 16 per event.
 5.1 Bypass and cluster buffer
 -----------------------------
 
-The cluster input counts its events by the ``last`` words it has accepted. A
-word goes straight to the matcher when the cluster buffer is empty and both
-peak maps of the word's event are complete. It waits at the output of the
-input's skid buffer while the matcher cannot accept it. Otherwise it is written
-to the cluster buffer (``u_clus_buf``, 128 words), and ``clus_ready`` is low
-while the buffer is full. When the buffer is not empty and
-both peak maps of the event of the word at its head are complete, the buffer
-drains one word a cycle into the matcher, with the cluster input held, until it
-is empty or its head word belongs to an event whose maps are not yet complete.
-The cluster buffer is single-port, and these rules never give it a read and a
-write in one cycle.
+The cluster input enters through a two-entry skid buffer with a registered
+``clus_ready``, as the strip inputs do. It counts its events by the ``last``
+words it has accepted. A word goes straight to the matcher when the cluster
+buffer is empty and both peak maps of the word's event are complete. It waits
+at the output of the input's skid buffer while the matcher cannot accept it.
+Otherwise it is written to the cluster buffer (``u_clus_buf``, 128 words), and
+``clus_ready`` is low while the buffer is full. When the buffer is not empty
+and both peak maps of the event of the word at its head are complete, the
+buffer drains one word a cycle into the matcher, with the cluster input held,
+until it is empty or its head word belongs to an event whose maps are not yet
+complete. A cycle in which the matcher cannot take a word costs the drain that
+cycle alone, because the words already read are held, and words read ahead are
+dropped, to be read again, only when the head word belongs to an event whose
+maps are not complete. The cluster buffer is single-port, and these rules never
+give it a read and a write in one cycle.
 
 5.2 Window search
 -----------------
@@ -385,6 +391,14 @@ starts in that same cycle, and slot 0 is read from the SRAM in the start cycle.
 Both are needed at 16 photons, because each event buffer is then read for 16
 cycles and written for 16 cycles in every 32. The first slot reaches the tile
 ports 3 cycles after the start.
+
+With every input backlogged, the 16-cycle interval is the sustained rate. The
+delay from the cycle in which an event's last strip beat leaves its skid buffer
+to the event's broadcast start depends on the event's cluster count and on
+whether its words waited in the cluster buffer. It is at most 26 cycles while
+the cluster input is backlogged and every event has 16 beats per plane and at
+most 16 cluster words. While that delay grows with every input backlogged, a
+gap between trigger words exceeds 16 cycles by the growth.
 
 7 Tile
 ======
@@ -534,9 +548,12 @@ completes with SLVERR and changes nothing.
 
 Configuration is AXI4-Lite on ``axi_clk``, one access at a time. The engine
 hands each access to the compute domain by a request and acknowledge carrying a
-transfer tag, and the compute domain completes it within 6 ``clk`` cycles. The
-register map, the SRAM windows and every case in which two requests meet are
-given in the Irenax-P0F interface document.
+transfer tag, and the compute domain completes it within 6 ``clk`` cycles.
+``axi_bvalid`` or ``axi_rvalid`` is 1 at most 4 ``axi_clk`` cycles after the
+engine takes an access up (its last request handshake, or the response
+handshake of the access before it). The register map, the SRAM windows and
+every case in which two requests meet are given in the Irenax-P0F interface
+document.
 
 11 Floorplan
 ============
