@@ -61,52 +61,17 @@ clock-to-output.
 2.1 Mass window ECO
 -------------------
 
-The mass window ECO (the Irenax-P0F specification, section 8.1) is built on
-the released top's routed database, 6_1_eco, and is not a rebuild. ``make
-window-handoff`` builds it and writes its views to build/eco/window/handoff/
-under the top's names (p0f_top.gds, .lef, _ss.lib, _tt.lib, _ff.lib, .v,
-_ss.spef, _tt.spef, _ff.spef, .func.sdc and .shift.sdc), made as in the
-table above from the ECO's final database, 7_window. It needs the released
-top first (``make``), and ``make signoff`` builds both. Its steps are given
-in the following table.
-
-=========================  ===================================================
-Make target                Step
-=========================  ===================================================
-window-sources             The patches in eco/window/ applied to a copy of
-                           rtl/, tb/, model/ and tests/cases/ in
-                           build/eco/window/src/.
-window-synth               The patched RTL synthesized with the top's
-                           settings.
-window-cones               The registers whose next state the patch changes,
-                           found by simulation and proved by z3, and their
-                           fan-in cones, which stop at any gate output that
-                           a released gate computes, proved equal by z3
-                           (scripts/window_cones.py).
-window-place               The cones built in the released database, the
-                           dead gates swept, the new registers hung on
-                           ``clk`` leaves and on free places of chains 64
-                           to 74, the new cells spread over free sites with
-                           every released cell locked, and repaired.
-window-route               The changed nets routed, every other wire kept,
-                           then hold and any setup miss repaired on the
-                           extracted layout, fill and GDS. A route that
-                           stops on a pin without an access point runs
-                           again with that pin's net routed too.
-window-handoff             Parasitics, the abstract, the timing models and
-                           the views gathered.
-=========================  ===================================================
-
-Ports, pins, outline, the place of every released cell and the clock tree
-are those of release 1.1, as sign-off's frozen check holds them, so the
-abstract and the chip's floorplan need no change. The netlist, the
-parasitics, the timing models and the GDS are the ECO's own.
-
-The ECO is not signed off. In run r17 its detailed route ended clean, but
-the routed top missed setup by 3,423.6 ps at SS on new nets that the
-global route had sent over the upper tiles, and its last repair crashed, so
-these views were not built, and release 1.1's views in build/views/ are
-the ones to integrate.
+The mass window ECO (the Irenax-P0F specification, section 8.1) is made on
+release 1.1's routed top and is not part of the current build. Its patches
+(eco/window/), stage scripts (flow/window*.mk, flow/window_*.tcl,
+scripts/window_cones.py) and sign-off configuration
+(signoff/p0f_top-window.toml) are kept outside ``make`` and CI. At commit
+69e4f0a, where release 1.1's top is still built, ``make window-handoff``
+runs the ECO on that top and writes its views to build/eco/window/handoff/
+under the top's names. The ECO is not signed off: in run r17 its routed top
+missed setup by 3,423.6 ps at SS on new nets that its global route sent over
+the upper tiles, and its last repair crashed, so those views were never
+built. The views to integrate are those of build/views/.
 
 3 Clocks and resets
 ===================
