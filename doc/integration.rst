@@ -216,7 +216,7 @@ top, and the chip reaches it only through its ports and its M9 supply straps.
 ======
 
 The block has 76 scan chains of at most 512 flops, each on one clock, with
-28,986 flops in all. Chains 0 to 63 run through the tiles (342 to 457 flops),
+28,984 flops in all. Chains 0 to 63 run through the tiles (342 to 457 flops),
 chains 64 to 74 through the top's ``clk`` registers (510 to 512 flops) and
 chain 75 through its 124 ``axi_clk`` registers. The chains of each level are
 counted in the Irenax-P0F specification, section 2.4. Every scan flop is an
@@ -248,9 +248,8 @@ that is newer than that database.
 
 A functional ECO that adds flops must put every new flop on a chain of its own
 clock, and every clone that the fanout limit of 24 loads needs behind its
-original. The top's ``clk`` chains hold 5,614 flops in 11 x 512 = 5,632 places,
-which leaves 18 places, two on each of the eight chains of 510 flops and one on
-each of the two chains of 511. A new flop is put on a chain with room that
+original. The top's ``clk`` chains hold 5,612 flops in 11 x 512 = 5,632 places,
+which leaves 20 places, two on each of the ten chains of 510 flops. A new flop is put on a chain with room that
 passes near it. The QN of the flop before it then drives its SI, and its QN
 drives the SI of the flop after it, or the chain's output buffer. If the new
 flops need more places than are free near them, a chain is added. That needs a

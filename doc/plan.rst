@@ -39,11 +39,13 @@ event and each tile evaluates ceil(N(N-1)/16) pair slots. At N = 16 the
 interval is 16 cycles (66.4 million events per second), and each of the eight
 tiles evaluates 15 of the 120 pairs.
 
-Release 1.1 is the signed-off design. The window ECO changes its top and
-leaves the tile as released. It adds the MASS_WINDOW register, with which the
-trigger word can be narrowed to pairs near the reference mass (section 8.1).
-Statements that hold only with the ECO are marked as the window ECO's, and
-figures that it changes are given for both releases.
+Release 1.2 is release 1.1 with the cluster buffer's drain mended (section
+5.1) and its top laid out again. Its registers, ports and tile are release
+1.1's. The window ECO, made on release 1.1's top and deferred, adds the
+MASS_WINDOW register, with which the trigger word can be narrowed to pairs
+near the reference mass (section 8.1). Statements that hold only with the
+ECO are marked as the window ECO's, and figures that it changes are given
+for both.
 
 2 Clocks, resets and modes
 ==========================
@@ -92,7 +94,7 @@ axi_rst_n    axi_clk   Returns the AXI4-Lite engine to idle. ``axi_awready``,
                        unchanged.
 ===========  ========  ========================================================
 
-In release 1.1 every one of these reset values is 0. With the window ECO,
+In releases 1.1 and 1.2 every one of these reset values is 0. With the window ECO,
 ``rst_n`` returns MASS_WINDOW to 0x0000FFFF, and ``axi_rst_n`` alone leaves it
 unchanged, as it leaves the rest of the configuration.
 
@@ -146,13 +148,14 @@ QN, so a chain inverts at every flop), and every chain holds at most 512 flops
 on one clock. Chains are stitched by location after placement. A register
 copied later for fanout, or for a tile column, is placed on the chain behind
 its original. The chains of each level are given in the following table, with
-the top's ``clk`` chains once for release 1.1 and once with the window ECO.
+the top's ``clk`` chains once for release 1.2 and once for the window ECO on
+release 1.1's top.
 
 ==========  ======  =========  =======  ===========  ==========================
 Level       Chains  Clock      Flops    Length       Flops counted
 ==========  ======  =========  =======  ===========  ==========================
 tile        8       clk        2,906    342 to 457   2,737 registers, 169 clones
-top         11      clk        5,614    510 to 512   5,128 registers, 285
+top         11      clk        5,612    510 to 512   5,128 registers, 283
                                                      clones, 201 column copies
 top         11      clk        5,630    511 to 512   the 5,614 of release 1.1
                                                      and the 16 of MASS_WINDOW
@@ -161,14 +164,14 @@ top         1       axi_clk    124      124          124 registers
 ==========  ======  =========  =======  ===========  ==========================
 
 The top's ports therefore serve 76 chains, 64 through the eight tiles and 12
-through the top's own registers, with 28,986 flops in all. The tile's chains
+through the top's own registers, with 28,984 flops in all. The tile's chains
 are cut equal at placement, and chain 6 grows to 457 flops because 115 of the
 clones lie in its strip. The top's ``clk`` chains are cut with every register
 counted as the copies that it will get, because those chains have 11 x 512 =
-5,632 places for 5,614 flops.
+5,632 places for 5,612 flops.
 
-The window ECO adds exactly the 16 flops of MASS_WINDOW to the top's ``clk``
-chains and no register in its compare. Those chains then hold 5,630 flops in
+The window ECO adds exactly the 16 flops of MASS_WINDOW to release 1.1's
+``clk`` chains and no register in its compare. Those chains then hold 5,630 flops in
 their 5,632 places, the block holds 29,002 flops in all, and the scan ports
 stay at 76 chains.
 
@@ -491,7 +494,7 @@ top asserts this.
 8.1 Mass window
 ---------------
 
-Release 1.1 has no mass window, and its trigger word carries the four entries
+Releases 1.1 and 1.2 have no mass window, and the trigger word carries the four entries
 of the third level as they are. The window ECO adds the MASS_WINDOW register,
 whose bits [15:0] hold the window w (Irenax-P0F interface document, section
 2.1). The window is applied in the merge to the four entries leaving the third

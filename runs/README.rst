@@ -35,10 +35,14 @@ r16     f86bf93     top    window ECO,       +7.8      0         -5.5   0       
                            placed
 r17     fe8710e     top    window ECO,       -3423.6   -160092   +3.9   0         0      -           r17_window_eco_route.rst
                            routed
+r18     69e4f0a     tile   routed, sign-off  +86.5     0         +5.6   0         0      3,103       r18_cluster_drain_rebuild.rst
+r18     a51fcd2     top    ECO, sign-off     +9.1      0         +9.4   0         0      5,760       r18_cluster_drain_rebuild.rst
 ======  ==========  =====  ================  ========  ========  =====  ========  =====  ==========  ======================================
 
 The RTL was frozen at commit 29921e1, after the assertions were armed only
 once reset has acted, which the gate-level runs from a random start needed.
+The cluster path mend of r18 (41b80f4 and a51fcd2) changed the top's RTL
+after the freeze, for a bench run that failed on the frozen RTL.
 At freeze the tile's die is 63.504 x 76.140 um (core 61.344 x 73.980 um)
 at 62.3% starting utilization (r02, r06), and the top's die is 283.824 x 214.920 um, with four
 tile columns at a pitch of 72.576 um, 9.072 um channels and a feeder band of
