@@ -19,19 +19,13 @@ doc/figures/tile_route.png.
 
 ## Release 1.2
 
-Release 1.2 is release 1.1 with the cluster buffer's drain mended, and its
-top laid out again. The drain used to drop the two words that it had read
-ahead whenever the matcher could not take a word, and read them again, so a
-one-cycle wait of the matcher cost it three cycles and, under a backlog, the
-16-cycle event interval was lost (16.08 cycles per event over 2,400 events,
-with the strip inputs held). Words read ahead are now dropped only when
-their event's peak maps are not complete; while the matcher waits they are
-held, and a read in flight is read again in every such cycle, because the
-SRAM macro's output is not held after an idle cycle (specification, section
-5.1; rtl/p0f_cluster_path.sv). The bench's boundaries run goes on with a
-backlog test that checks every gap of such a sequence at 16 cycles and the
-interval over 2,400 events; it fails on release 1.1's RTL. The tile does
-not change.
+Release 1.2 is release 1.1 with the cluster buffer's drain mended, so that
+a cycle in which the matcher cannot take a word costs the drain that cycle
+alone (specification, section 5.1), and with its top laid out again. The
+tile does not change. The bench's boundaries run goes on with a backlog
+test, which checks every gap between trigger words at 16 cycles with every
+input always valid and measures the interval over 2,400 events. The cause
+and the fix are given in the run record of r18.
 
 Run r18 (record in runs/r18_cluster_drain_rebuild.rst) built both levels
 from an empty build folder on a new machine at commit a51fcd2 (the tile
@@ -220,11 +214,12 @@ sign-off command: only its SIGNOFF PASS at both levels signs the design off.
 | `make signoff` | every level rebuilt and signed off, with the project's own checks |
 | `make records RUN=rNN` | the build's lists of clones and column copies into runs/ |
 
-CI (`bash .ci/run`) runs 13 steps. It passed all 13 on a clean clone of
-commit eb5a571 (978 s, beside the sign-off run of r18, with an empty HOME);
-in that run the top's lock item read N/A, because the clone's link to the
-lock folder was made after the step had started, while the tile's passed.
-CI_FINAL
+CI (`bash .ci/run`) runs 13 steps. It passed all 13, with an empty HOME, on
+a clean clone of commit 7f1da40 (807 s, lock items of both levels passed)
+and before that of eb5a571 (978 s, beside the sign-off run of r18, where
+the top's lock item read N/A because the clone's link to the lock folder
+was made after the step had started). The commit after 7f1da40 changes only
+the README.
 
 build/ is a link to a folder under /var/cache on the development machines and
 a plain folder elsewhere. Every stage reruns when the content of its inputs
