@@ -8,8 +8,8 @@ trigger word per event on ``clk`` and is configured over AXI4-Lite on
 records and return their best-four lists. The ports and registers of both are
 given here, with the word formats of the Irenax-P0F specification, section 3.
 They are those of release 1.2, which has the ports and registers of release
-1.1, except where a statement is marked as the window ECO's. The window ECO adds the MASS_WINDOW register to the top and
-changes no port.
+1.1, except where a statement is marked as the window ECO's. The window ECO
+adds the MASS_WINDOW register to the top and changes no port.
 
 1 Top ports
 ===========
@@ -132,14 +132,14 @@ datapath is empty, so STATUS reads 0x00000001 once the block has settled.
 Unless a case of section 2.3 gives SLVERR, a write to STATUS completes with
 OKAY, also with bit 0 set, and leaves bit 0 unchanged.
 
-Releases 1.1 and 1.2 have no MASS_WINDOW. The window ECO adds it as a CFG register that
-holds the mass window w of the Irenax-P0F specification, section 8.1, and a
-write while ``STATUS.drained`` is 0 completes with SLVERR and leaves w as it
-was. MASS_WINDOW is read under the same rules as every other register, so a
-read while the compute domain is in reset completes with SLVERR and returns 0
-(section 2.3). ``rst_n`` returns it to 0x0000FFFF and ``axi_rst_n`` alone
-leaves it unchanged, as for the other configuration registers (specification,
-section 2.2).
+Releases 1.1 and 1.2 have no MASS_WINDOW. The window ECO adds it as a CFG
+register that holds the mass window w of the Irenax-P0F specification, section
+8.1, and a write while ``STATUS.drained`` is 0 completes with SLVERR and
+leaves w as it was. MASS_WINDOW is read under the same rules as every other
+register, so a read while the compute domain is in reset completes with SLVERR
+and returns 0 (section 2.3). ``rst_n`` returns it to 0x0000FFFF and
+``axi_rst_n`` alone leaves it unchanged, as for the other configuration
+registers (specification, section 2.2).
 
 2.2 SRAM windows
 ----------------
@@ -184,9 +184,9 @@ handshake of the access before it. With R the first ``clk`` edge at which
 counted at ``clk`` edge R+2 or earlier in the reset completes with SLVERR, and
 one counted at R+3 or later is served.
 
-In releases 1.1 and 1.2 offset 0x014 is not in the map, so every access there completes
-with SLVERR. With the window ECO it holds MASS_WINDOW and answers OKAY under
-the rules above, and 0x018 and 0x01C remain outside the map.
+In releases 1.1 and 1.2 offset 0x014 is not in the map, so every access there
+completes with SLVERR. With the window ECO it holds MASS_WINDOW and answers
+OKAY under the rules above, and 0x018 and 0x01C remain outside the map.
 
 3 Where requests meet
 =====================

@@ -94,9 +94,9 @@ axi_rst_n    axi_clk   Returns the AXI4-Lite engine to idle. ``axi_awready``,
                        unchanged.
 ===========  ========  ========================================================
 
-In releases 1.1 and 1.2 every one of these reset values is 0. With the window ECO,
-``rst_n`` returns MASS_WINDOW to 0x0000FFFF, and ``axi_rst_n`` alone leaves it
-unchanged, as it leaves the rest of the configuration.
+In releases 1.1 and 1.2 every one of these reset values is 0. With the window
+ECO, ``rst_n`` returns MASS_WINDOW to 0x0000FFFF, and ``axi_rst_n`` alone
+leaves it unchanged, as it leaves the rest of the configuration.
 
 ``rst_n`` is registered on entry and distributed by a registered tree of three
 stages in the top (entry, band, unit). Each tile registers its ``rst_n`` port on
