@@ -218,8 +218,8 @@ CI (`bash .ci/run`) runs 13 steps. It passed all 13, with an empty HOME, on
 a clean clone of commit 7f1da40 (807 s, lock items of both levels passed)
 and before that of eb5a571 (978 s, beside the sign-off run of r18, where
 the top's lock item read N/A because the clone's link to the lock folder
-was made after the step had started). The commit after 7f1da40 changes only
-the README.
+was made after the step had started). The commits after 7f1da40 change only
+documents.
 
 build/ is a link to a folder under /var/cache on the development machines and
 a plain folder elsewhere. Every stage reruns when the content of its inputs
