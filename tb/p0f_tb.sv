@@ -1864,25 +1864,8 @@ module p0f_tb;
     read_expect(sram_address(20), shadow[20], OKAY, "SRAM word kept through rst_n");
   endtask
 
-  // ==========================================================================
-  // Sequence
-  // ==========================================================================
-
-  initial begin
-    if (!$value$plusargs("test=%s", test_name)) begin
-      test_name = "workload";
-    end
-    if (!$value$plusargs("seed=%d", seed)) begin
-      seed = 1;
-    end
-    void'($urandom(seed));
-
-    for (int word = 0; word < 1024; word++) begin
-      shadow_known[word] = 1'b0;
-      shadow[word]       = '0;
-    end
-
-    case (test_name)
+  task automatic run_test(input string name);
+    case (name)
       "workload":      test_workload("workload");
       "dense":         test_workload("dense");
       "formats":       begin
@@ -1906,15 +1889,33 @@ module p0f_tb;
       "resets_min":    test_resets_min();
       "run_stop":      test_run_stop();
       "axi":           test_axi();
-      default:         fail({"unknown test ", test_name});
+      default:         fail({"unknown test ", name});
     endcase
+  endtask
+
+  // ==========================================================================
+  // Sequence
+  // ==========================================================================
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    void'($urandom(seed));
+
+    for (int word = 0; word < 1024; word++) begin
+      shadow_known[word] = 1'b0;
+      shadow[word]       = '0;
+    end
+
+    run_test(test_name);
 
     // A second test in the same run
     if ($value$plusargs("then=%s", test_name)) begin
-      case (test_name)
-        "backlog": test_backlog();
-        default:   fail({"unknown test ", test_name});
-      endcase
+      run_test(test_name);
     end
 
     if (received_count != expected_count) begin
