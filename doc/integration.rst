@@ -9,11 +9,12 @@ Irenax-P0F integration notes
 placed copies of the hardened tile ``p0f_tile`` (63.504 by 76.140 um) in two
 rows around a feeder band, and the seven SRAMs in that band. Its functions,
 formats and registers are given in the Irenax-P0F specification and the
-Irenax-P0F interface document. The figures below come from the latest build of
-each level, run r15 for both, and the run is named with each figure.
+Irenax-P0F interface document. The figures below are those of release 1.2:
+the top's come from run r18 and the tile's from run r15, whose tile r18 built
+again with the same figures. Each figure names its run.
 
-Both levels are signed off (run r15, ``signoff`` ended SIGNOFF PASS at each
-level).
+Release 1.2 is signed off in run r18: ``signoff`` ended SIGNOFF PASS at each
+level.
 
 2 Hand-off views
 ================
@@ -151,8 +152,8 @@ against the limit of 5% of the clock's period.
 Level  Clock      SS          TT          FF          Port skew at SS      Run
 =====  =========  ==========  ==========  ==========  ===================  ====
 tile   clk        199.9 ps    145.2 ps    114.5 ps    14.3 ps (47.05)      r15
-top    clk        417.7 ps    313.4 ps    255.2 ps    34.6 ps (47.05)      r15
-top    axi_clk    428.0 ps    313.2 ps    246.9 ps    23.1 ps (94.1)       r15
+top    clk        427.5 ps    318.6 ps    258.1 ps    22.3 ps (47.05)      r18
+top    axi_clk    425.3 ps    310.3 ps    244.0 ps    42.0 ps (94.1)       r18
 =====  =========  ==========  ==========  ==========  ===================  ====
 
 Sign-off takes each register's arrival midway between its early and late
@@ -161,27 +162,34 @@ from or to its ports in functional mode, the first flop of each scan chain
 among them, since the functional mode times each scan input to that flop.
 The top's flow mends them, and splits clock leaves whose clock-pin slew is
 high, at the clock tree stage, at global route and in the ECO, each on its
-own parasitics. In r15 the worst port register read 34.6 ps at SS
-(``u_regfile.mismatch_count_q[11]``), 24.4 ps at TT and 18.9 ps at FF, and
-the worst clock-pin slew 40.7 ps at TT against 60 ps.
+own parasitics. In r18 the worst port register read 22.3 ps at SS, 19.2 ps at
+TT and 17.6 ps at FF (``u_merge.order2_valid_q``), and the worst clock-pin
+slew 42.2 ps at TT against 60 ps.
 
-The spread of clock arrivals over all registers, from the flow's final report
-on the same databases (rising edges), is given in the following table. The
-top's ``clk`` figures include the tiles' own insertion delay of up to 181.2 ps.
+The spread of clock arrivals over all clock sinks (rising edges) is given in
+the following table. The tile's figures come from the flow's final report. The
+top's were read by OpenSTA on the same final database and parasitics, in one
+session for each corner with only that corner's Liberty, and its ``clk``
+figures include the tiles' own insertion delay from their view of the same
+corner (up to 181.2 ps at SS and 110.1 ps at FF).
 
 =====  =========  ==================  ==================  ====
 Level  Clock      SS                  FF                  Run
 =====  =========  ==================  ==================  ====
 tile   clk        171.4 to 228.4 ps   98.5 to 130.3 ps    r15
-top    clk        325.4 to 551.9 ps   186.5 to 372.6 ps   r15
-top    axi_clk    384.2 to 480.5 ps   220.5 to 280.9 ps   r15
+top    clk        339.2 to 537.3 ps   196.4 to 339.3 ps   r18
+top    axi_clk    384.8 to 497.7 ps   219.8 to 295.6 ps   r18
 =====  =========  ==================  ==================  ====
 
-The top's latest ``clk`` sink at SS is an SRAM clock pin
-(``u_front.u_gain_hi.u_ram``), behind its own clock buffer.
+The top's latest ``clk`` sink at both corners is a register of the x peak
+finder, ``u_front.u_peak_x.map_q[0][133]``. The flow's final report of the top
+(build/top/reports/6_report.rpt) loads both corners in one session, and there
+OpenSTA gives each tile its slow insertion delay at FF as well, so its FF
+``clk`` maximum reads 362.9 ps, at ``u_tile_1``. Its SS figures equal those
+above.
 
 The tile's Liberty states its insertion delay as clock tree paths of 145 to
-181 ps at SS, 110 to 136 ps at TT and 90 to 110 ps at FF (r13). The top's tree
+181 ps at SS, 110 to 136 ps at TT and 90 to 110 ps at FF (r15). The top's tree
 balances the tiles as macro sinks with that delay, so that the top's
 registers that talk to the tiles are clocked with them.
 
@@ -189,19 +197,19 @@ registers that talk to the tiles are clocked with them.
 ================
 
 The use of each metal layer over each level is given in the following table,
-with the signal wire length from sign-off (r13).
+with the signal wire length from sign-off (the tile r15, the top r18).
 
 =====  =================================  =====================================
 Layer  Tile                               Top
 =====  =================================  =====================================
 M1     cell pins, rails                   cell pins, rails
-M2     signals (21.5 mm), rails           signals (85.7 mm), rails
-M3     signals (41.5 mm)                  signals (121.5 mm)
-M4     signals (21.3 mm), clock wires     signals (106.0 mm), clock wires
-M5     signals (13.7 mm), straps          signals (52.8 mm), straps
-M6     signals (0.6 mm), straps and       signals (61.9 mm), straps
+M2     signals (21.5 mm), rails           signals (85.9 mm), rails
+M3     signals (41.5 mm)                  signals (125.0 mm)
+M4     signals (21.3 mm), clock wires     signals (110.2 mm), clock wires
+M5     signals (13.7 mm), straps          signals (54.6 mm), straps
+M6     signals (0.6 mm), straps and       signals (59.1 mm), straps
        supply pins
-M7     free for the top                   signals over the tiles (15.4 mm),
+M7     free for the top                   signals over the tiles (14.7 mm),
                                           straps
 M8     free for the top                   power only
 M9     free for the top                   power only, supply pins
@@ -311,7 +319,7 @@ following table.
 Level  Share   VDD     VSS     Worst place                  Run
 =====  ======  ======  ======  ===========================  ====
 tile   1%      0.19%   0.24%   clock buffer of the tile     r15
-top    2%      1.69%   1.61%   SRAM ``u_front.u_gain_lo``   r15
+top    2%      1.69%   1.61%   SRAM ``u_front.u_gain_lo``   r18
 =====  ======  ======  ======  ===========================  ====
 
 The top's figure is an estimate, because it rests on the SRAMs' power, which
@@ -329,10 +337,10 @@ The figures are given in the following table.
 Part                                    Power       Run
 ======================================  ==========  ====
 tile                                    4.45 mW     r15
-top, own cells                          12.4 mW     r15
-top, eight tiles at 4.45 mW             35.6 mW     r15
-top, seven SRAMs (estimate)             41.9 mW     r15
-top, total (estimate)                   89.9 mW     r15
+top, own cells                          12.4 mW     r18
+top, eight tiles at 4.45 mW             35.6 mW     r18
+top, seven SRAMs (estimate)             41.9 mW     r18
+top, total (estimate)                   89.9 mW     r18
 ======================================  ==========  ====
 
 Each SRAM counts at 6.0 mW, which is the 3.0 mW that its typical-only Liberty
@@ -347,8 +355,7 @@ same power is used for the top's IR drop.
 hand-off views, runs ``signoff`` whole on the tile and then on the top, and runs
 the project's own checks on the final databases. Every own check is also run on
 a bad input, which it must reject. The design is signed off when both
-``signoff`` runs end with SIGNOFF PASS and every own check passes, as in r15
-(the top's run after its pending list was emptied; see the run's record).
+``signoff`` runs end with SIGNOFF PASS and every own check passes, as in r18.
 
 The project's own proof of the top's RTL against its synthesized netlist
 (``scripts/rtl_proof``) runs in ``make signoff`` beside sign-off's RTL check,

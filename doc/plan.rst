@@ -552,11 +552,12 @@ completes with SLVERR and changes nothing.
 Configuration is AXI4-Lite on ``axi_clk``, one access at a time. The engine
 hands each access to the compute domain by a request and acknowledge carrying a
 transfer tag, and the compute domain completes it within 6 ``clk`` cycles.
-``axi_bvalid`` or ``axi_rvalid`` is 1 at most 4 ``axi_clk`` cycles after the
-engine takes an access up (its last request handshake, or the response
-handshake of the access before it). The register map, the SRAM windows and
-every case in which two requests meet are given in the Irenax-P0F interface
-document.
+With H the ``axi_clk`` edge at which the engine takes an access up (the later
+of its last request handshake and the response handshake of the access before
+it), ``axi_bvalid`` or ``axi_rvalid`` is sampled 1 at edge H+5 at the latest,
+and at edge H+4 at the latest for an access outside the SRAM windows. The
+register map, the SRAM windows and every case in which two requests meet are
+given in the Irenax-P0F interface document.
 
 11 Floorplan
 ============

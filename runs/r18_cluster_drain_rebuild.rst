@@ -148,7 +148,32 @@ against the tile's timing model reads +9.1 ps elsewhere.
 uncommitted), ended ``SIGNOFF PASS p0f_tile: 28 passed`` and ``SIGNOFF PASS
 p0f_top: 30 passed``, each record check 15 of 15.
 
-6 Not run or not checked
+6 Clock arrivals read after the run
+===================================
+
+The spread of the top's clock arrivals was read again on r18's final
+database (6_1_eco with its extracted parasitics and the functional SDC,
+propagated clocks) by OpenSTA's ``report_clock_latency
+-include_internal_latency``, in one session for each corner that loads only
+that corner's kit Liberty, tile view and SRAM views. Rising edges:
+
+=========  ==================  ==================
+Clock      SS                  FF
+=========  ==================  ==================
+clk        339.2 to 537.3 ps   196.4 to 339.3 ps
+axi_clk    384.8 to 497.7 ps   219.8 to 295.6 ps
+=========  ==================  ==================
+
+The latest ``clk`` sink at both corners is
+``u_front.u_peak_x.map_q[0][133]``. The flow's final report, which loads
+both corners in one session, gives the same SS figures but reads the FF
+``clk`` maximum as 362.9 ps at ``u_tile_1``: 181.8 ps to the tile's clock
+pin and 181.2 ps of internal latency, which is the tile's SS view's maximum
+clock tree path (its FF view gives 110.1 ps). Timing is not affected: the
+flow's FF hold (+9.4 ps) equals sign-off's, which reads one corner at a
+time. The sessions' scripts are not part of the repository.
+
+7 Not run or not checked
 ========================
 
 - The build is not one ``make signoff`` from an empty folder: the levels

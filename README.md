@@ -151,6 +151,11 @@ Known weaknesses, none of them failing:
 - The top's setup margin at SS is 9.1 ps, against the tile's 86.5 ps, and
   the routed top read only +1.4 ps before the ECO. Flat timing across the
   hierarchy reads +1.9 ps at SS, from a tile's `list_data` to the merge.
+- The top's final report (flow/final_report.tcl) loads both corners in one
+  session, where OpenSTA gives each tile its SS insertion delay at FF too, so
+  its FF clock latency reads 362.9 ps at `u_tile_1` instead of 339.3 ps at a
+  register. Slack is not affected; the integration notes take the top's
+  clock spread from one session per corner.
 - The backlog test works out its trigger words in the testbench itself
   rather than from the reference model, and its events use one amplitude
   and even strips only.
