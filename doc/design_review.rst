@@ -145,8 +145,8 @@ their plusargs.
        global route and in the ECO, each on its own parasitics; the ECO
        also counts the first flop of each scan chain.
      - ``clocks`` check of the top's sign-off run (items
-       ``port_skew/func/SS/clk`` and ``slew/func/TT``): r15 passed, 34.6 ps
-       at SS (0 of 918 over) and 40.7 ps of slew at TT.
+       ``port_skew/func/SS/clk`` and ``slew/func/TT``): r18 passed, 22.3 ps
+       at SS (0 of 918 over) and 42.2 ps of slew at TT.
 
    * - B2
      - Sign-off's RTL check paired the top's register clones and column
@@ -161,7 +161,7 @@ their plusargs.
        it, and sign-off's ``equiv`` check ties that netlist to the final one.
      - ``rtl`` and ``equiv`` checks of the top's sign-off run, and the
        ``rtl-proof`` step of ``make signoff`` with its bad-input run (all
-       passed in r13).
+       passed in r13 and in r18).
 
    * - B3
      - The shift constraints held ``scan_en`` at 1, so no sign-off check
@@ -175,7 +175,7 @@ their plusargs.
        ``axi_clk`` cycles), at most 4.24 ns inside a level against the
        4.97 ns that sign-off leaves, with its hold check at the launch edge.
      - ``slack`` check of both sign-off runs in mode shift at SS, TT and FF
-       (r13: +3.204 ns at the tile, +3.611 ns at the top, at SS).
+       (r18: +3.204 ns at the tile, +3.435 ns at the top, at SS).
    * - B4
      - Every input valid in every cycle, events of 16, 16, 16, 16, 1, 0, 1,
        0, 15, 15, 16, 16, 16 and 16 clusters. Event 10 drains from the
