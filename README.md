@@ -156,6 +156,9 @@ Known weaknesses, none of them failing:
   its FF clock latency reads 362.9 ps at `u_tile_1` instead of 339.3 ps at a
   register. Slack is not affected; the integration notes take the top's
   clock spread from one session per corner.
+- No bench run checks the AXI4-Lite response bound (specification, section
+  10: valid sampled at edge H+5 at the latest). It was measured by a
+  simulation probe of release 1.2's RTL that is not part of the repository.
 - The backlog test works out its trigger words in the testbench itself
   rather than from the reference model, and its events use one amplitude
   and even strips only.
