@@ -223,8 +223,9 @@ sign-off command: only its SIGNOFF PASS at both levels signs the design off.
 | `make records RUN=rNN` | the build's lists of clones and column copies into runs/ |
 
 CI (`bash .ci/run`) runs 13 steps. It passed all 13, with an empty HOME, on
-a clean clone of commit d87f737 (749 s, lock items of both levels passed),
-and before that of 7f1da40 (807 s) and eb5a571 (978 s, beside the sign-off
+a clean clone of commit 080ea0c (758 s, lock items of both levels passed;
+the commits after it change only the README), and before that of d87f737
+(749 s), 7f1da40 (807 s) and eb5a571 (978 s, beside the sign-off
 run of r18, where the top's lock item read N/A because the clone's link to
 the lock folder was made after the step had started). d87f737 lets the
 bench's +then= test use the same test table as the run's own test; r18's
